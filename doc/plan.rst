@@ -1,0 +1,195 @@
+QUIVER-DPM plan
+===============
+
+QUIVER-DPM is the dual-polarization moment estimator of a four-beam weather
+radar receiver, in IHP SG13G2 at 103 MHz (9.71 ns) at the slow corner. Each
+beam has a hardened partition, ``dpm_beam``, that turns every range gate's
+copolar and cross-polar samples into 40-bit sums over a dwell. At the end of
+a dwell the partitions hand their sums to the top, ``dpm_top``, where one
+shared moment unit turns each gate's sums into six 16-bit moments. The ports
+and registers are in the interface document; this document is the
+specification of what happens inside, with the floorplan and clocking.
+
+Partition data path
+-------------------
+
+Each partition takes one word every two cycles (every four on a last pulse).
+For pulse n of the dwell, with transmit polarization p (H for even n), and
+for its gate, let co(n) be the copolar sample (I + jQ) and cx(n) the
+cross-polar one. Samples of -32768 are clamped to -32767 at the partition's
+input, in all four fields. The partition adds these terms to the sums of
+(p, gate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Term
+     - Taken in pulses
+   * - ``pco``
+     - I*I + Q*Q of co(n)
+     - every pulse
+   * - ``pcx``
+     - I*I + Q*Q of cx(n)
+     - every pulse
+   * - ``r2``
+     - co(n) * conj(co(n-2)), as (Ia*Ib + Qa*Qb) + j(Qa*Ib - Ia*Qb)
+     - n >= 2
+   * - ``r1``
+     - co(n) * conj(co(n-1)), the same form
+     - n >= 1
+
+In pulses 0 and 1 the old sum is taken as zero, so both polarizations start
+clean without a clearing pass. A skipped lag term is zero. With a dwell of N
+pulses the term counts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Polarization
+     - ``pco``, ``pcx``
+     - ``r1``
+     - ``r2``
+   * - H
+     - cH = ceil(N/2)
+     - cH - 1
+     - cH - 1
+   * - V
+     - cV = floor(N/2)
+     - cV
+     - cV - 1
+
+No count exceeds 256, and 256 x 2 x 32767^2 < 2^39, so no 40-bit sum
+overflows. The sums of (p, gate) live in four 1024x64 SRAMs at address
+{p, gate}, 240 of the 256 bits used, laid out as the readout beat. The
+history SRAM (512x64) holds co(n-1) in bits 31:0 and co(n-2) in bits 63:32
+at address gate, I in the low half of each. On the last pulse the partition
+reads (p, gate), adds the last terms, reads the other polarization's sums and
+queues both as one readout gate. The last pulse's sums are not written back.
+
+``MULTIPLIERS`` of ``dpm_beam`` is 6, so the 12 products of a gate take two
+cycles. The other allowed value, 4, takes three and fails the throughput
+target, so it is not built.
+
+Moment arithmetic
+-----------------
+
+The moment unit takes one readout gate (beam, gate, N, H sums, V sums) at a
+time, at most one every four cycles, together with the beam's latched noise
+powers nH, nV and threshold T. All of it is integer arithmetic, and the
+result is bit-exact; any pipeline that computes these formulas is correct.
+
+Log and exponential
+~~~~~~~~~~~~~~~~~~~
+
+L(x) is a base-2 logarithm with 10 fractional bits, for an integer x. For
+x <= 0 it is 0, as for x = 1. For x >= 1, let e be the position of the
+leading one (x >= 2^e, x < 2^(e+1)) and m the 8 bits below it:
+m = floor(x * 2^(8-e)) - 256, which pads with zeros when e < 8. Then
+L(x) = 1024 e + TL[m], with the table TL[m] = round(1024 log2(1 + m/256)),
+m = 0 to 255 (TL[0] = 0, TL[255] = 1021). Because m is truncated,
+L(x * 2^k) = L(x) + 1024 k exactly.
+
+dB(y) turns a log value y (signed) into 0.01 dB:
+dB(y) = floor((y * 19266 + 32768) / 65536), where 19266 = round(65536 x
+100 x 10 log10(2) / 1024). sat(v) clamps v to -32767 to 32767.
+
+E(y), for y < 0 with 10 fractional bits, is 2^(y/1024) in units of 1/32768:
+with k = floor(y / 1024) (so k <= -1) and j = floor((y - 1024 k) / 4)
+(0 to 255), E(y) = floor(TE[j] / 2^(-k)), where TE[j] = round(32768 x
+2^(j/256)). E(y) is 0 when -k >= 16.
+
+Magnitude and phase
+~~~~~~~~~~~~~~~~~~~
+
+V(x, y) is a CORDIC in vectoring mode on a complex integer (x, y) of up to 42
+bits signed. It returns a magnitude R and a shift s, so that R x 2^s is
+K |x + jy| with K = 1.64676, and an angle A in 16-bit binary angle units
+(65536 for 360 degrees).
+
+1. M = max(|x|, |y|). s is the smallest s >= 0 with floor(M / 2^s) < 2^20.
+   x' = floor(x / 2^s), y' = floor(y / 2^s) (arithmetic shifts).
+2. If x' < 0: x0 = -x', y0 = -y', z0 = 32768. Otherwise x0 = x', y0 = y',
+   z0 = 0.
+3. For i = 0 to 13: if y_i >= 0, x_(i+1) = x_i + floor(y_i / 2^i),
+   y_(i+1) = y_i - floor(x_i / 2^i), z_(i+1) = z_i + a_i; otherwise
+   x_(i+1) = x_i - floor(y_i / 2^i), y_(i+1) = y_i + floor(x_i / 2^i),
+   z_(i+1) = z_i - a_i. a_i = round(65536 atan(2^-i) / (2 pi)), so
+   a = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+   All z arithmetic is modulo 65536. x and y fit in 24 bits signed.
+4. R = x_14, A = z_14.
+
+The log of the magnitude is LV = L(R) + 1024 s, and LK = 737 is
+round(1024 log2(K)) for the 14 iterations.
+
+Moments
+~~~~~~~
+
+Counts: cH = ceil(N/2), cV = floor(N/2), c1 = N - 1 (the two ``r1`` counts
+together), c2 = N - 2 (the two ``r2`` counts together).
+
+Noise subtraction, in 42-bit signed arithmetic, with the floor at 1:
+
+* PH = max(1, pco_H - cH nH), the H copolar power
+* PV = max(1, pco_V - cV nV), the V copolar power
+* XH = max(1, pcx_H - cH nV), the cross-polar power of H pulses, taken on
+  the V receiver
+
+The lag sums need no noise subtraction, since noise does not correlate from
+pulse to pulse.
+
+Logs: lH = L(PH) - L(cH), lV = L(PV) - L(cV), the powers per pulse, and
+lP = floor((lH + lV) / 2), their geometric mean.
+
+Magnitudes and phases, three CORDIC uses a gate:
+
+* (R1h, s1h, A1h) = V(r1_H), (R1v, s1v, A1v) = V(r1_V)
+* (R2, s2, A2) = V(r2_H + r2_V)
+
+Doppler removal. The Doppler phase per pulse is psi = A2/2. It is known only
+modulo 180 degrees. The V-pulse cross-correlation r1_V has phase psi + phi,
+and the H-pulse one r1_H has phase psi - phi, where phi is PhiDP. With psi
+removed, each gives an estimate of phi with a 180-degree ambiguity, and their
+mean, (A1v - A1h) / 2, needs no psi at all and has a single 180-degree
+ambiguity. So PhiDP is computed from the difference d = (A1v - A1h) modulo
+65536, read as a signed 16-bit number, and halved. The Doppler phase also
+drops out of the magnitudes, so A2 is not used.
+
+The lag-1 correlation of the signal, from both polarizations:
+l1 = L(R1h 2^s1h + R1v 2^s1v) - LK - L(c1) - lP.
+The lag-2 correlation of the signal, which measures spectrum width:
+l2 = min(0, L(R2) + 1024 s2 - LK - L(c2) - lP).
+For a Gaussian spectrum the lag-1 correlation of the signal is the fourth
+root of the lag-2 one, and rhoHV is the lag-1 cross-correlation divided by
+it: lr = l1 - floor(l2 / 4).
+
+Outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Moment
+     - Code
+   * - power H
+     - sat(dB(lH))
+   * - power V
+     - sat(dB(lV))
+   * - ZDR
+     - sat(dB(lH - lV))
+   * - LDR
+     - sat(dB(L(XH) - L(PH)))
+   * - rhoHV
+     - 32767 if lr >= 0, else min(32767, E(lr))
+   * - PhiDP
+     - floor(d / 2), with d as a signed 16-bit number (-16384 to 16383)
+
+SNR threshold: the gate is weak when sat(dB(lH - L(nH))) < T, with T the
+signed 16-bit threshold. A weak gate gets 0x8000 in all six moment fields.
+With T = -32768 (the reset value) no gate is weak.
+
+Example: a noise-free gate of N = 4 with co = 1000 + j0 and cx = 0 on every
+pulse. Then pco_H = pco_V = 2,000,000, cH = cV = 2, r1_H = 10^6 (one term),
+r1_V = 2 x 10^6 (two terms) and r2_H = r2_V = 10^6. L(2000000) = 20480 +
+TL[232] = 21433, so lH = lV = 20409 and power H and V are both 6000 (60.00
+dB). ZDR and PhiDP are 0, LDR is dB(0 - 21433) = -6301, and rhoHV is 32679
+(0.9973, the loss of the 8-bit tables).
