@@ -1,4 +1,4 @@
-"""Bit-exact reference model of the QUIVER-DPM moment arithmetic and partition sums."""
+"""Bit-exact reference model of the QUIVER-DPM moment arithmetic."""
 import math
 
 TL = [round(1024 * math.log2(1 + m / 256)) for m in range(256)]
