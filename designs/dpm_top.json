@@ -1,0 +1,91 @@
+{
+  "top": "dpm_top",
+  "files": [
+    "rtl/dpm_clock_gate.sv",
+    "rtl/dpm_sram_1024x64.sv",
+    "rtl/dpm_sram_512x64.sv",
+    "rtl/beam_input.sv",
+    "rtl/beam_history.sv",
+    "rtl/beam_products.sv",
+    "rtl/beam_accumulate.sv",
+    "rtl/beam_readout.sv",
+    "rtl/dpm_beam.sv",
+    "rtl/dpm_moment_log_table.sv",
+    "rtl/dpm_moment_exp_table.sv",
+    "rtl/dpm_moment_log.sv",
+    "rtl/dpm_moment_exp.sv",
+    "rtl/dpm_moment_db.sv",
+    "rtl/dpm_moment_cordic.sv",
+    "rtl/dpm_moment_unit.sv",
+    "rtl/dpm_sync.sv",
+    "rtl/dpm_reset_sync.sv",
+    "rtl/dpm_clock_mux.sv",
+    "rtl/dpm_lane_distributor.sv",
+    "rtl/dpm_apb_slave.sv",
+    "rtl/dpm_apb_register_file.sv",
+    "rtl/dpm_apb_regs.sv",
+    "rtl/dpm_readout_arbiter.sv",
+    "rtl/dpm_moment_output.sv",
+    "rtl/dpm_top.sv"
+  ],
+  "inc": [],
+  "spec": "doc/interface.rst",
+  "model": "model/dpm_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.71,
+      "target_ns": 9.71
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dpm_tb",
+    "files": [
+      "tb/dpm_tb_model.sv",
+      "tb/dpm_tb_stimulus.sv",
+      "tb/dpm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "flow": {
+    "config": "flow/dpm_top/config.mk",
+    "sdc": [
+      "constraints/dpm_top/func.sdc"
+    ]
+  }
+}

@@ -1,0 +1,58 @@
+# dpm_beam, the beam partition
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export DESIGN_NAME = dpm_beam
+export DESIGN_NICKNAME = dpm_beam
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT = base
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/dpm_beam/func.sdc
+
+# Memories
+export SRAM_SUM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export SRAM_HISTORY = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_SUM) $(SRAM_HISTORY),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_SUM) $(SRAM_HISTORY),$(PLATFORM_DIR)/gds/$(m).gds)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAM_SUM) $(SRAM_HISTORY),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(SRAM_SUM) $(SRAM_HISTORY),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+export CORE_TARGET_UTILIZATION = 0.52
+export CORE_EDGE_SPACE = 10
+export SRAM_CHANNEL = 20
+export PRODUCT_CHANNEL = 200
+export SRAM_KEEPOUT = 10
+export MACRO_PLACE_HALO = $(SRAM_KEEPOUT) $(SRAM_KEEPOUT)
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dpm_beam/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/dpm_beam/macro_place.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/cut_rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/dpm_beam/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Pins
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PIN_CORNER_SPAN = 560
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/dpm_beam/pin_place.tcl
+
+# Scan
+export SCAN_CHAINS = 4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# Placement
+# The cells fill only about a fifth of the rows that the SRAMs leave free, so
+# the density target keeps them together instead of spreading them out.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Hold into the SRAMs needs a margin of its own on this kit.
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,50 @@
+# dpm_top, the four partitions around the spine and the top's own logic
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export DESIGN_NAME = dpm_top
+export DESIGN_NICKNAME = dpm_top
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT = base
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/dpm_top/func.sdc
+
+# Partition abstract, from its placed database
+export PARTITION = dpm_beam
+export PARTITION_VIEWS = $(PROJECT_DIR)/build/dpm_beam/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dpm_beam.lef
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/dpm_beam_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/dpm_beam_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+export SPINE_WIDTH = 250
+export PARTITION_KEEPOUT = 5
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dpm_top/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/dpm_top/macro_place.tcl
+export MACRO_PLACE_HALO = $(PARTITION_KEEPOUT) $(PARTITION_KEEPOUT)
+export SRAM_KEEPOUT = $(PARTITION_KEEPOUT)
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/cut_rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/dpm_top/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Pins
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/dpm_top/pin_place.tcl
+
+# Scan: the top's own chains, scan_in[3:0] to scan_out[3:0]
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_END_AVOID = *_sync.stage\[0\]*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.1
