@@ -147,9 +147,11 @@ Word layout (within one lane):
 
 The copolar receiver is the one that matches the transmit polarization.
 
-``lane_ready[b]`` is paced: after a word is accepted, ``lane_ready[b]`` is low
-for the next cycle (one word every 2 cycles at most), or for the next 3
-cycles when the accepted word has its last-pulse flag set (one word every 4
+``lane_ready[b]`` is paced. It is never high in two consecutive cycles,
+whether or not a word was accepted, because the lane's inputs go straight
+into registers and the pacer learns of an acceptance only a cycle later.
+That gives one word every 2 cycles at most. After an accepted word with its
+last-pulse flag set, it stays low for the next 3 cycles (one word every 4
 cycles at most). It is also low while the core is in reset and while the
 partition behind the lane cannot take more words (the readout is stalled).
 With the readout free, a saturated lane runs at exactly these rates. The

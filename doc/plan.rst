@@ -193,3 +193,91 @@ r1_V = 2 x 10^6 (two terms) and r2_H = r2_V = 10^6. L(2000000) = 20480 +
 TL[232] = 21433, so lH = lV = 20409 and power H and V are both 6000 (60.00
 dB). ZDR and PhiDP are 0, LDR is dB(0 - 21433) = -6301, and rhoHV is 32679
 (0.9973, the loss of the 8-bit tables).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Job
+   * - ``dpm_lane_distributor``
+     - west arm
+     - per lane an input register and a skid buffer at the west pins with a
+       registered ``lane_ready``, one stage to the partition pins, the pacer
+       and the credit count of the partition's input queue
+   * - ``dpm_apb_regs``
+     - north arm
+     - APB slave in the ``apb_clk`` domain, request and acknowledge
+       handshake into the register file in the ``clk`` domain
+   * - ``dpm_readout_arbiter``
+     - centre
+     - round robin over the four readout ports, one whole gate per grant,
+       grants at least 4 cycles apart, credits for the output stage
+   * - ``dpm_moment_unit``
+     - east arm, next to the centre
+     - the moment arithmetic, one gate every four cycles, with a working
+       copy of each beam's noise powers and threshold
+   * - ``dpm_moment_output``
+     - east arm, at the east pins
+     - output register and skid buffer for ``mom_valid`` and ``mom_ready``
+
+The pacer admits one word every two cycles, and one every four from the
+first word of a last pulse, so an admitted word never waits in a queue unless
+the readout is stalled by another beam. The partition's input queue of 4
+words covers the round trip of its credits.
+
+Latency
+-------
+
+The bound is 30 cycles from the edge that accepts a last-pulse word at the
+west pins to the edge after which its moment word is valid at the east pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Lane input register
+     - 1
+   * - Distributor stage to the partition pins
+     - 1
+   * - Partition, input register to ``rd_valid``
+     - 7, or 8 when a gate waits for a free SRAM slot
+   * - ``rd_valid`` register, grant, the two-cycle beat delay, capture of
+       beat 1
+     - 6
+   * - Moment unit
+     - 11
+   * - Output register
+     - 1
+   * - Total
+     - 28 at most
+
+The figure measured by the workload is in the README.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through its own
+synchronizer (``dpm_reset_sync``). While ``test_mode`` is high the
+synchronizer passes the reset pin straight through, and the ``shift``
+constraints hold both reset pins inactive, so a shifted zero never clears a
+chain. The APB side sees a synchronized copy of the core reset. The two ends
+of the APB handshake are cleared from the other domain only through a
+synchronizer, so that a write takes effect whole or not at all. The minimum
+length of each reset, 4 cycles of ``apb_clk`` (80 ns), covers the two-stage
+synchronizer into the slower domain with one cycle to spare.
+
+Test
+----
+
+Full scan, with chains kept inside one level: four chains in each partition
+and four for the top's own registers. The scan ports are declared in the RTL
+with outputs tied low, and the layout stitches them by location after a first
+global placement. No chain ends on a synchronizer's first stage. Clock gates
+take ``scan_en`` on their test input. In ``shift`` mode ``test_mode`` selects
+``clk`` for the APB domain through ``dpm_clock_mux``, so every chain shifts on
+the core tree at 25 MHz.
