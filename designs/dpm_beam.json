@@ -71,7 +71,16 @@
     "seconds": 40,
     "instance": "dut.u_beam0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=contention +seed=1",
+      "+test=contention +seed=2",
+      "+test=dwell_write",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=moments",
+      "+test=dwells",
+      "+test=long"
     ]
   },
   "flow": {

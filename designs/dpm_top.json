@@ -33,7 +33,8 @@
   "model": "model/dpm_model.py",
   "macros": [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "dpm_beam"
   ],
   "platform": "ihp-sg13g2",
   "goal": {
@@ -79,7 +80,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=contention +seed=1",
+      "+test=contention +seed=2",
+      "+test=dwell_write",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=moments",
+      "+test=dwells",
+      "+test=long"
     ]
   },
   "flow": {

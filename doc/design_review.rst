@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time from the same documents after
+the specification was written. Each row is a case that failed on the plan as
+it then stood, the fix that the specification now carries, and the test or
+run that covers it. Bench runs are those of the top-level testbench (see the
+testbench page); "scan" is the project's scan shift simulation.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - V sums were never cleared between dwells, because only pulse 0 took
+       the old sum as zero. With N = 4 the V power of the next dwell read 1.5
+       times too high.
+     - high
+     - Pulses 0 and 1 both take the old sum as zero. After reset or enable
+       the partition drops words until a start word.
+     - bench ``test=dwells`` (back-to-back dwells with V power changing
+       tenfold), ``test=reset`` (first dwell after each reset)
+   * - D2
+     - Latency over 30 cycles once last-pulse words queued behind a
+       registered ready, and a one-edge SRAM read that needs two.
+     - high
+     - A pacer admits words at the partition's own rate, the distributor has
+       one stage, the SRAM read data has its own register, and latency is
+       counted from acceptance at the west pins.
+     - bench ``test=workload``, figure ``latency_cycles``
+   * - D3
+     - Reset synchronizers in the scan chains cleared every register during
+       shift.
+     - high
+     - In test mode the synchronizer wrapper passes the reset pin through;
+       the shift constraints hold both resets inactive.
+     - scan shift simulation of every chain at both levels
+   * - D4
+     - A change of N while gates of the previous dwell were still draining
+       shifted their powers by the new count.
+     - medium
+     - The partition latches N at the dwell start and sends it with every
+       readout gate.
+     - bench ``test=dwell_write`` (BEAM_DWELL written at 51 points of a
+       last pulse drained by four contending beams)
+   * - D5
+     - A core reset alone held the APB bus for the length of the reset.
+     - medium
+     - The APB side sees a synchronized copy of the core reset and completes
+       every transfer at once with an error. Either reset clears both ends
+       of the handshake. Minimum reset length is 4 ``apb_clk`` cycles.
+     - bench ``test=reset``, ``test=reset_sweep``
+   * - D6
+     - Noise subtraction gave negative powers for weak gates, read as strong
+       echoes, and rhoHV above 1.
+     - medium
+     - Corrected powers are held at a floor of 1, an SNR threshold marks weak
+       gates with 0x8000 in every moment, and rhoHV saturates.
+     - bench ``test=moments`` (noise-only gates, gates at the threshold)
+   * - D7
+     - PhiDP was wrong by 180 degrees at high Doppler velocity.
+     - medium
+     - PhiDP is computed from the difference of the two lag-1 phases, which
+       has a single 180-degree ambiguity, and is given from -90 to +90
+       degrees.
+     - bench ``test=moments`` (velocities on both sides of half the Nyquist
+       velocity, PhiDP near both ends)
+   * - D8
+     - Dwell lengths were limited to powers of two.
+     - medium
+     - Any N from 4 to 512, with the term counts of the plan and division by
+       subtracting the logarithm of the count.
+     - bench ``test=dwells`` (N = 4, 5, 100), ``test=long`` (N = 512)
+   * - D9
+     - Partition port budgets left nothing for the derate on unshared clock
+       paths.
+     - medium
+     - 4.5 ns outside and 4.4 ns inside, with hold budgets on every port.
+     - flat timing across both levels at both corners (not yet run)
+   * - D10
+     - Boundary hold against the hold-buffer limit, with only the skew
+       limit to bound the offset between the levels' clock arrivals.
+     - medium
+     - Mean arrivals at the top's registers lie within 150 ps of the
+       partitions', at both corners.
+     - arrival and hold-buffer measurements (not yet run)
+   * - D11
+     - The spine was too narrow for the arbiter and the moment unit.
+     - medium
+     - Arms of about 250 um, a die of about 3.7 mm, no Metal5 straps in the
+       spine.
+     - the top's first placement, with its congestion map
+   * - D12
+     - The SRAM wrapper tied a pin that the single-port macros lack.
+     - low
+     - The wrappers tie only A_DLY high.
+     - elaboration of the wrappers against the kit's models in every bench
+       compile
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A partition enabled, or leaving reset, at gate 100 of a first pulse
+       started there, so gates 0 to 99 added to stale sums with no error.
+     - high
+     - A dwell starts only at a start word: first-pulse flag, gate 0 and
+       polarization H. Everything before it is dropped.
+     - bench ``test=registers`` (ENABLE set at gate 100 of a first pulse),
+       ``test=reset`` (core reset released at gate 30 of a first pulse)
+   * - R2
+     - A ``rd_ready`` registered inside the partition lost and repeated
+       readout beats when the arbiter switched beams.
+     - high
+     - ``rd_ready`` is a grant for one whole gate, with the beats at fixed
+       cycles after it, and grants at least 4 cycles apart.
+     - bench ``test=contention``
+   * - R3
+     - rhoHV read low in wide spectra, because the lag-1 correlation of the
+       signal was not removed.
+     - medium
+     - rhoHV is divided by the fourth root of the lag-2 correlation of the
+       signal, both normalized by their counts and the noise-corrected
+       powers.
+     - bench ``test=moments`` (wide and narrow spectra)
+   * - R4
+     - An APB reset during a write could load partial or wrong data into a
+       core register.
+     - medium
+     - Address and data are held in registers without reset while a request
+       is pending, and each end of the handshake is cleared from the other
+       domain only through a synchronizer, so a write is whole or absent.
+     - bench ``test=reset_sweep`` (each reset asserted at every cycle of a
+       write)
+   * - R5
+     - Noise and threshold writes during a dwell's readout changed part of
+       that dwell.
+     - medium
+     - The moment unit keeps a working copy per beam, loaded when gate 0 of
+       the readout enters it.
+     - bench ``test=contention`` (noise and threshold written at random
+       points of the readouts), ``test=registers`` (written after gate 0
+       has left)
