@@ -40,7 +40,10 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/dpm_top/pin_place.tcl
 
 # Scan: the top's own chains, scan_in[3:0] to scan_out[3:0]
 export SCAN_CHAINS = 4
-export SCAN_CHAIN_END_AVOID = *_sync.stage\[0\]*
+# No chain ends on a synchronizer's first stage, nor in the APB domain, whose
+# flops would then reach the core-timed scan output across the clocks.
+export SCAN_CHAIN_END_AVOID = *_sync.stage\[0\]* u_apb_regs.u_slave.* u_apb_regs.u_acknowledge_sync.* \
+	u_apb_regs.u_core_reset_sync.* u_apb_reset_sync.*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
 # Placement
@@ -48,3 +51,30 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock: own H-tree and balance, then the builder's trees under the group roots
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock/htree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/dpm_top/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(PROJECT_DIR)/constraints/dpm_top/func.sdc
+export CTS_CLUSTER_SIZE = 8
+export HOLD_UNCERTAINTY = 0.05
+export PARTITION_HOLD_MARGIN = 0.25
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/dpm_top/pre_grt.tcl
+# The partitions' readout pins allow 300 fF, and the long nets from them
+# came out up to 18% over that once extracted.
+export CAP_MARGIN = 25
+export PARTITION_DIODE = sg13g2_antennanp
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export SKIP_REPORT_METRICS = 1
+
+# Finish: filler cells only, since decap cells break Metal1 spacing, then metal fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1
+
+# GDS: the partition's own, with its SRAMs merged in
+export PARTITION_GDS ?= $(PARTITION_VIEWS)/dpm_beam.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)

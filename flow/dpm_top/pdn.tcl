@@ -7,11 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TopMetal1 straps in the spine, placed so that the die centre, where the
-# clock trunk runs north, falls midway between two of them.
+# clock trunk runs north, falls midway between two of them. VDD and VSS
+# straps alternate every half pitch, so a quarter pitch of offset puts the
+# centre midway between one of each.
 set block [ord::get_db_block]
 set centre [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron] / 2}]
 set pitch 75.6
-set offset [expr {fmod($centre + $pitch / 2, $pitch)}]
+set offset [expr {fmod($centre + $pitch / 4, $pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
