@@ -27,6 +27,15 @@ define synthesize
 	grep -E "FLOW-04[012]" $(BUILD)/$(1)/synth/synth.log | tail -3
 endef
 
+# laypnr's tree builder spends skew on setup wherever no limit bounds it, and
+# a partition's clock has to arrive evenly at every register on a port path.
+BEAM_CTS_TOOL_ARGS := -max_skew 0.15
+
+# The top's trees below the H-tree get the same bound, and the trunk and arms
+# keep to their layers by laypnr's own net setting.
+TOP_CTS_TOOL_ARGS := -max_skew 0.15
+TOP_TRUNK_LAYERS_TCL := $(TOOLS_DIR)/trunk_layers.tcl
+
 # Layout stages run the OpenROAD flow scripts on laypnr.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \

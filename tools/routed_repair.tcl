@@ -1,0 +1,9 @@
+# Detailed-route hook of the partition: setup, hold and limits repaired on
+# extracted parasitics, rerouted in place by laypnr's repair_routed_timing
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -all_gains -more_rounds \
+    -design_args {-cap_margin 10 -slew_margin 10}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_post_repair.log
+report_worst_slack -max
+report_worst_slack -min
