@@ -61,7 +61,9 @@ define stamp
 endef
 
 results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
-flow_files = $(wildcard flow/$(1)/*) $(wildcard flow/scripts/*.tcl) constraints/$(1)/func.sdc tools/tools.mk $(VIEWS_$(1))
+flow_files = $(wildcard flow/$(1)/*) $(filter-out $(LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl)) constraints/$(1)/func.sdc tools/tools.mk $(VIEWS_$(1))
+# Scripts of the stages after placement, which rerun only those stages
+LATE_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/post_grt.tcl flow/scripts/write_abstract.tcl
 VIEWS_dpm_top = $(foreach view,dpm_beam.lef dpm_beam_slow.lib dpm_beam_fast.lib,$(BUILD)/dpm_beam/views/$(view))
 
 # Synthesis
@@ -108,21 +110,111 @@ $(BUILD)/%/placed.png: $(BUILD)/%/placed.def
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_$*)" DEF_IN=$< IMAGE_OUT=$@ \
 	$(OPENROAD) -exit -no_init flow/scripts/save_image.tcl > $(BUILD)/$*/placed_image.log 2>&1
 
+# Beam partition from the clock tree to GDS. Each stage saves its database
+# and DEF, and runs again only when its input database or its own settings
+# change, or when an earlier stage has removed its database.
+BEAM_RESULTS = $(call results,dpm_beam)
+BEAM_CTS_FILES := flow/dpm_beam/config.mk flow/scripts/post_cts.tcl constraints/dpm_beam/func.sdc tools/tools.mk
+BEAM_GRT_FILES := flow/dpm_beam/config.mk flow/scripts/post_grt.tcl
+BEAM_ROUTE_FILES := flow/dpm_beam/config.mk tools/routed_repair.tcl
+
+$(BUILD)/dpm_beam/cts.stamp: $(BUILD)/dpm_beam/placed.def FORCE
+	test -f $(BEAM_RESULTS)/4_cts.odb || rm -f $@
+	$(call stamp,$@,$(BEAM_RESULTS)/3_place.odb $(BEAM_CTS_FILES),$(THREADS))
+
+$(BUILD)/dpm_beam/cts.def: $(BUILD)/dpm_beam/cts.stamp
+	rm -f $(BEAM_RESULTS)/4_* $(BEAM_RESULTS)/5_* $(BEAM_RESULTS)/6_*
+	$(call PNR_FLOW,dpm_beam) CTS_TOOL_ARGS="$(BEAM_CTS_TOOL_ARGS)" do-cts
+	$(call write_def,$(BEAM_RESULTS)/4_cts.odb,$@)
+
+$(BUILD)/dpm_beam/grt.stamp: $(BUILD)/dpm_beam/cts.def FORCE
+	test -f $(BEAM_RESULTS)/5_1_grt.odb || rm -f $@
+	$(call stamp,$@,$(BEAM_RESULTS)/4_cts.odb $(BEAM_GRT_FILES),$(THREADS))
+
+$(BUILD)/dpm_beam/global_routed.def: $(BUILD)/dpm_beam/grt.stamp
+	rm -f $(BEAM_RESULTS)/5_* $(BEAM_RESULTS)/6_*
+	$(call PNR_FLOW,dpm_beam) do-5_1_grt
+	$(call write_def,$(BEAM_RESULTS)/5_1_grt.odb,$@)
+
+$(BUILD)/dpm_beam/route.stamp: $(BUILD)/dpm_beam/global_routed.def FORCE
+	test -f $(BEAM_RESULTS)/5_route.odb || rm -f $@
+	$(call stamp,$@,$(BEAM_RESULTS)/5_1_grt.odb $(BEAM_ROUTE_FILES),$(THREADS))
+
+# Detailed route, then filler cells
+$(BUILD)/dpm_beam/routed.def: $(BUILD)/dpm_beam/route.stamp
+	rm -f $(BEAM_RESULTS)/5_2_* $(BEAM_RESULTS)/5_3_* $(BEAM_RESULTS)/5_route.* $(BEAM_RESULTS)/6_*
+	$(call PNR_FLOW,dpm_beam) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(BEAM_RESULTS)/5_2_route.odb,$(BUILD)/dpm_beam/detail_routed.def)
+	$(call write_def,$(BEAM_RESULTS)/5_route.odb,$@)
+
+# Final report and the GDS with the SRAMs merged
+$(BUILD)/dpm_beam/final.def: $(BUILD)/dpm_beam/routed.def
+	rm -f $(BEAM_RESULTS)/6_*
+	$(call PNR_FLOW,dpm_beam) do-finish do-gds
+	$(call write_def,$(BEAM_RESULTS)/6_1_fill.odb,$@)
+	cp $(BEAM_RESULTS)/6_final.gds $(BUILD)/dpm_beam/final.gds
+
+$(BUILD)/dpm_beam/routed.png: $(BUILD)/dpm_beam/final.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_dpm_beam)" DEF_IN=$< IMAGE_OUT=$@ \
+	$(OPENROAD) -exit -no_init flow/scripts/save_image.tcl > $(BUILD)/dpm_beam/routed_image.log 2>&1
+
+dpm_beam-cts: $(BUILD)/dpm_beam/cts.def ;
+dpm_beam-grt: $(BUILD)/dpm_beam/global_routed.def ;
+dpm_beam-route: $(BUILD)/dpm_beam/routed.def ;
+dpm_beam-final: $(BUILD)/dpm_beam/final.def $(BUILD)/dpm_beam/routed.png ;
+dpm_beam-views: $(BUILD)/dpm_beam/abstract.done ;
+
 # Partition abstract for the top, one corner a session so that each view
 # keeps its own clock-to-output
 VIEW_CORNERS := slow typ fast
-$(BUILD)/dpm_beam/abstract.stamp: $(BUILD)/dpm_beam/placed.def FORCE
-	$(call stamp,$@,$(call results,dpm_beam)/3_6_place_repair_timing.odb flow/scripts/write_abstract.tcl constraints/dpm_beam/func.sdc,$(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner))))
+$(BUILD)/dpm_beam/abstract.stamp: $(BUILD)/dpm_beam/final.def FORCE
+	$(call stamp,$@,$(BEAM_RESULTS)/6_1_fill.odb $(BUILD)/dpm_beam/final.gds flow/scripts/write_abstract.tcl constraints/dpm_beam/func.sdc,$(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner))))
 
 $(BUILD)/dpm_beam/abstract.done: $(BUILD)/dpm_beam/abstract.stamp
 	mkdir -p $(BUILD)/dpm_beam/views
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=dpm_beam \
-	VIEW_DIR=$(BUILD)/dpm_beam/views DB_IN=$(call results,dpm_beam)/3_6_place_repair_timing.odb \
-	SDC_IN=constraints/dpm_beam/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_DIR=$(BUILD)/dpm_beam/views DB_IN=$(BEAM_RESULTS)/6_1_fill.odb \
+	SDC_IN=constraints/dpm_beam/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	$(call run_pnr_script,flow/scripts/write_abstract.tcl,$(BUILD)/dpm_beam/views/$(corner).log);)
+	cp $(BUILD)/dpm_beam/final.gds $(BUILD)/dpm_beam/views/dpm_beam.gds
 	touch $@
 
 $(BUILD)/dpm_top/floorplan.stamp: $(BUILD)/dpm_beam/abstract.done
+
+# Top from the H-tree to the routed layout, then the GDS with the partition
+# merged. Layout runs of the top take four threads.
+TOP_RESULTS = $(call results,dpm_top)
+TOP_THREADS := 4
+TOP_ROUTE_FILES := flow/dpm_top/config.mk flow/dpm_top/post_cts.tcl flow/dpm_top/pre_grt.tcl \
+	$(wildcard flow/clock/*.tcl) constraints/dpm_top/func.sdc $(VIEWS_dpm_top)
+BEAM_GDS ?= $(BUILD)/dpm_beam/views/dpm_beam.gds
+
+$(BUILD)/dpm_top/route.stamp: $(BUILD)/dpm_top/placed.def FORCE
+	test -f $(TOP_RESULTS)/6_final.odb || rm -f $@
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_FILES),$(TOP_THREADS))
+
+$(BUILD)/dpm_top/final.def: $(BUILD)/dpm_top/route.stamp
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call PNR_FLOW,dpm_top) NUM_CORES=$(TOP_THREADS) CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
+	  TRUNK_LAYERS_TCL=$(TOP_TRUNK_LAYERS_TCL) do-cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(call write_def,$(TOP_RESULTS)/5_2_route.odb,$(BUILD)/dpm_top/routed.def)
+	$(call write_def,$(TOP_RESULTS)/6_final.odb,$@)
+	grep -E "^htree (balanced|repaired)" $(BUILD)/dpm_top/logs/$(PLATFORM)/dpm_top/base/4_1_cts.log
+
+$(BUILD)/dpm_top/final.gds: $(BUILD)/dpm_top/final.def $(BEAM_GDS)
+	$(call PNR_FLOW,dpm_top) NUM_CORES=$(TOP_THREADS) PARTITION_GDS=$(BEAM_GDS) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(BUILD)/dpm_top/routed.png: $(BUILD)/dpm_top/final.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_dpm_top)" DEF_IN=$< IMAGE_OUT=$@ \
+	$(OPENROAD) -exit -no_init flow/scripts/save_image.tcl > $(BUILD)/dpm_top/routed_image.log 2>&1
+
+$(BUILD)/dpm_top/clock_tree.png: $(BUILD)/dpm_top/final.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_dpm_top)" DEF_IN=$(BUILD)/dpm_top/routed.def IMAGE_OUT=$@ \
+	$(OPENROAD) -exit -no_init flow/dpm_top/clock_image.tcl > $(BUILD)/dpm_top/clock_image.log 2>&1
+
+dpm_top-route: $(BUILD)/dpm_top/final.def $(BUILD)/dpm_top/routed.png $(BUILD)/dpm_top/clock_tree.png ;
+dpm_top-gds: $(BUILD)/dpm_top/final.gds ;
 
 # Equivalence of the placed netlist with the RTL, scan shift held off
 EQUIV_CLOCKS_dpm_beam := clk
@@ -152,3 +244,118 @@ check-floorplan: $(BUILD)/dpm_beam/placed.def
 	DEF_IN=$(BUILD)/dpm_beam/placed.def FLOORPLAN_DEF_IN=$(BUILD)/dpm_beam/floorplan.def \
 	LEFS="$(LEFS_dpm_beam)" CONFIG=flow/dpm_beam/config.mk \
 	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Own checks
+# They read the latest layout that the flow wrote and start no stage of it.
+# Run them with make -k checks, so that one failure does not hide the others.
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_OPENROAD = $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS)
+latest_def = $(firstword $(wildcard $(foreach stage,final routed cts,$(BUILD)/$(1)/$(stage).def)) $(BUILD)/$(1)/placed.def)
+CHECK_DEF_dpm_beam ?= $(call latest_def,dpm_beam)
+CHECK_DEF_dpm_top ?= $(call latest_def,dpm_top)
+CHECK_FLOORPLAN_DEF_dpm_beam ?= $(BUILD)/dpm_beam/floorplan.def
+CHECK_LEVELS := dpm_beam dpm_top
+
+.PHONY: checks check-scan check-control-x check-hold-share check-topmetal2 check-utilization check-clock
+checks: check-scan check-control-x check-hold-share check-topmetal2 check-utilization check-clock
+
+# Scan shift through every chain. The top's twenty chains include the
+# partitions' sixteen, so it runs on the partition's netlist too.
+SCAN_CHAINS_dpm_beam := 4
+SCAN_CHAINS_dpm_top := 20
+SCAN_BLOCK_CHAINS_dpm_top := $(CHECKS)/scan/dpm_beam/chains.txt
+SCAN_NETLISTS_dpm_top := $(CHECKS)/scan/dpm_beam/netlist.v
+SCAN_TOP_dpm_top := yes
+SRAM_MODELS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/verilog/$(m).v) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
+
+check-scan: check-scan-dpm_beam check-scan-dpm_top
+check-scan-dpm_top: check-scan-dpm_beam
+check-scan-%:
+	@mkdir -p $(CHECKS)/scan/$*
+	scripts/checks/cell_models.sh $(KIT_CELL_MODELS) $(CHECKS)/scan/cells.v
+	LEFS="$(LEFS_$*)" DEF_IN=$(CHECK_DEF_$*) SCAN_CHAINS=$(SCAN_CHAINS_$*) BLOCK_CHAINS=$(SCAN_BLOCK_CHAINS_$*) \
+	CHAINS_OUT=$(CHECKS)/scan/$*/chains.txt HEADER_OUT=$(CHECKS)/scan/$*/chains.svh NETLIST_OUT=$(CHECKS)/scan/$*/netlist.v \
+	$(CHECK_OPENROAD) scripts/checks/scan_netlist.tcl > $(CHECKS)/scan/$*/netlist.log 2>&1; \
+	status=$$?; grep -E "^(chain|scan flops|FAIL)|ERROR" $(CHECKS)/scan/$*/netlist.log; test $$status -eq 0
+	$(call scan_shift,$(CHECKS)/scan/$*,$(CHECKS)/scan/cells.v $(SRAM_MODELS),$(SCAN_NETLISTS_$*),$(SCAN_TOP_$*))
+
+# Four-state simulation of the top's RTL
+CONTROL_X_SOURCES ?= $(RTL_dpm_top)
+check-control-x:
+	$(call control_x,$(CHECKS)/control_x,$(KIT_CELL_MODELS) $(SRAM_MODELS) $(CONTROL_X_SOURCES))
+
+# Each check that reads one DEF of each level: $(1) check, $(2) script,
+# $(3) settings of the partition, $(4) settings of the top
+CHECK_BANNER := ^\[INFO|^OpenROAD|^Features|^This program|^Components of
+define check_each_level
+	@mkdir -p $(CHECKS)/$(1)
+	@status=0; for level in $(CHECK_LEVELS); do \
+	  if [ $$level = dpm_beam ]; then export $(3); else export $(4); fi; \
+	  $(CHECK_OPENROAD) $(2) > $(CHECKS)/$(1)/$$level.log 2>&1 || status=1; \
+	  grep -vE "$(CHECK_BANNER)" $(CHECKS)/$(1)/$$level.log; \
+	  grep -q "^PASS" $(CHECKS)/$(1)/$$level.log || status=1; \
+	done; exit $$status
+endef
+
+# Hold buffers and delay cells under 10% of standard-cell area
+check-hold-share:
+	$(call check_each_level,hold_share,scripts/checks/hold_share.tcl,\
+	LEFS="$(LEFS_dpm_beam)" DEF_IN=$(CHECK_DEF_dpm_beam),\
+	LEFS="$(LEFS_dpm_top)" DEF_IN=$(CHECK_DEF_dpm_top))
+
+# TopMetal2 wide-line spacing, power straps and rings included. Only the top
+# draws on TopMetal2.
+check-topmetal2:
+	$(call check_each_level,topmetal2,scripts/checks/topmetal2_spacing.tcl,\
+	LEFS="$(LEFS_dpm_beam)" DEF_IN=$(CHECK_DEF_dpm_beam) EXPECT_SHAPES=0,\
+	LEFS="$(LEFS_dpm_top)" DEF_IN=$(CHECK_DEF_dpm_top) EXPECT_SHAPES=1)
+
+# Partition core at the floorplan, 52% of cells and SRAMs over the core, and
+# the spine after placement, the top's cells over the area the partitions
+# leave, at most the same 52%
+check-utilization:
+	$(call check_each_level,utilization,scripts/checks/utilization.tcl,\
+	LEFS="$(LEFS_dpm_beam)" DEF_IN=$(CHECK_FLOORPLAN_DEF_dpm_beam) KIND=partition TARGET=52 TOLERANCE=2,\
+	LEFS="$(LEFS_dpm_top)" DEF_IN=$(CHECK_DEF_dpm_top) KIND=spine TARGET=52 TOLERANCE=0)
+
+# Clock arrivals, flat over both levels at both corners. Routed netlists and
+# their parasitics are used where they exist; otherwise the placed netlists
+# from check-scan stand in and the check fails, saying why.
+routed_or_placed = $(or $(wildcard $(call results,$(1))/6_final.v),$(CHECKS)/scan/$(1)/netlist.v)
+CLOCK_NETLIST_dpm_beam ?= $(call routed_or_placed,dpm_beam)
+CLOCK_NETLIST_dpm_top ?= $(call routed_or_placed,dpm_top)
+CLOCK_SPEF_dpm_beam ?= $(wildcard $(call results,dpm_beam)/6_final.spef)
+CLOCK_SPEF_dpm_top ?= $(wildcard $(call results,dpm_top)/6_final.spef)
+STA ?= sta
+CLOCK_CORNERS := slow fast
+check-clock: check-scan
+	@mkdir -p $(CHECKS)/clock
+	@status=0; $(foreach corner,$(CLOCK_CORNERS),echo "corner $(corner)"; \
+	  LIBS="$(call corner_libs,$(corner))" NETLIST_BEAM=$(CLOCK_NETLIST_dpm_beam) NETLIST_TOP=$(CLOCK_NETLIST_dpm_top) \
+	  SPEF_BEAM=$(CLOCK_SPEF_dpm_beam) SPEF_TOP=$(CLOCK_SPEF_dpm_top) SDC=constraints/dpm_top/func.sdc \
+	  $(STA) -no_init -exit -threads $(CHECK_THREADS) scripts/checks/clock_measure.tcl > $(CHECKS)/clock/$(corner).log 2>&1 || status=1; \
+	  grep -vE "^(Warning|OpenSTA|License|This |under )" $(CHECKS)/clock/$(corner).log | grep .; \
+	  grep -q "^PASS" $(CHECKS)/clock/$(corner).log || status=1;) \
+	exit $$status
+
+# Continuous integration: bench and mutants at both levels, the partition's
+# flow through placement with its floorplan check and equivalence, and the
+# early sign-off run of each level (the top on its synthesized netlist)
+CI_DIR := $(BUILD)/ci
+SIGNOFF ?= signoff
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/dpm_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/dpm_top
+	$(SIGNOFF) run signoff/dpm_beam.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/dpm_beam
+
+ci-flow: check-floorplan dpm_beam-equiv
+
+ci-early: dpm_beam-place dpm_top-synth
+	$(SIGNOFF) run signoff/dpm_beam.toml --early $(BUILD)/dpm_beam/placed.def -j $(THREADS) --out $(CI_DIR)/dpm_beam.early
+	$(SIGNOFF) run signoff/dpm_top.toml --early $(BUILD)/dpm_top/synth/netlist.v -j $(THREADS) --out $(CI_DIR)/dpm_top.early

@@ -24,6 +24,11 @@ set_timing_derate -late -net_delay 1.05
 set_load 0.010 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
+# SRAM read data. The memories' Liberty gives its load limit as 6.4e-14 in
+# picofarads, which no cell meets; it is 64 fF written in farads, and the
+# pins are held to that here.
+set_max_capacitance 0.064 [get_pins {*u_macro/A_DOUT[*]}]
+
 # Port budgets
 set share 0.4
 set port_max [expr {$share * $period}]

@@ -37,6 +37,7 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/cut_rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/dpm_beam/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/dpm_beam/tracks.tcl
 
 # Pins
 export IO_PLACER_H = Metal3
@@ -56,3 +57,24 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Hold into the SRAMs needs a margin of its own on this kit.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree
+# Fanout of 8 at most at every level, the kit's limit on clock nets too.
+# The SRAM clock pins are sinks of the register tree, balanced with the
+# registers, and get no tree of their own.
+export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+
+# Routing
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/dpm_beam/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+# The routed repair extracts at nominal RC. Sign-off times the slow corner
+# with about 11% more, which cost the worst paths 0.35 ns, so the repair
+# keeps that much setup slack in hand.
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export ROUTED_SETUP_MARGIN = 0.35
+export ROUTED_HOLD_MARGIN = 0.1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
