@@ -258,6 +258,55 @@ west pins to the edge after which its moment word is valid at the east pins.
 
 The figure measured by the workload is in the README.
 
+Clocks
+------
+
+The core clock enters at the middle of the south edge. The H-tree script
+(``flow/clock/htree.tcl``) places the trunk's buffers at fixed points,
+mirrored about the die centre, and runs the trunk north on TopMetal1 to the
+centre and east and west on Metal5 along the horizontal arm, ending in a tap
+at each partition's clock pin. The top's own registers hang from the trunk
+in five groups (west, east, south and north arm, and the clock gates). The
+tree builder builds each group's tree, and the balance script pads each
+group's root until its mean arrival meets the partitions' mean arrival,
+which is the tap arrival plus the partition's internal insertion delay from
+its timing view. Inside the partition the tree starts at the clock pin in
+the middle of the north edge, and the SRAMs' clock pins join the register
+tree.
+
+.. list-table:: Clock figures of the routed top, extracted, both levels
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Slow
+     - Fast
+   * - Tap arrivals, u_beam0 to u_beam3 (ns)
+     - within 0.1 of each other
+     - 0.912 to 0.916
+     - 0.397 to 0.402
+   * - Insertion delay (ns)
+     - 5.1
+     - 2.36
+     - 1.05
+   * - Skew over all registers of both levels (ns)
+     - 0.7
+     - 0.242
+     - 0.140
+   * - Mean arrival, top minus partitions (ns)
+     - within 0.15
+     - +0.019
+     - -0.043
+
+These come from the run recorded in the runs table as ``top-route``. The
+skew and offset use the partition's internal insertion from its timing
+views, not a flat timing run across both levels, which has not been run
+yet.
+
+In ``shift`` mode ``test_mode`` selects ``clk`` for the APB domain through
+``dpm_clock_mux``, so every chain shifts on the core tree at 25 MHz. Clock
+gates take ``scan_en`` on their test input.
+
 Resets
 ------
 
@@ -277,7 +326,53 @@ Test
 Full scan, with chains kept inside one level: four chains in each partition
 and four for the top's own registers. The scan ports are declared in the RTL
 with outputs tied low, and the layout stitches them by location after a first
-global placement. No chain ends on a synchronizer's first stage. Clock gates
-take ``scan_en`` on their test input. In ``shift`` mode ``test_mode`` selects
-``clk`` for the APB domain through ``dpm_clock_mux``, so every chain shifts on
-the core tree at 25 MHz.
+global placement. No chain ends on a synchronizer's first stage. The scan
+shift simulation (``make check-scan``) shifts a random pattern through all
+20 chains of the placed top, partitions included, with both resets held
+inactive.
+
+Sizes
+-----
+
+``MULTIPLIERS`` is 6, the only value that meets a gate every two cycles. The
+first synthesis of each level, flat at the slow corner with every register
+kept, gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Without buffers and ties
+     - Registers
+   * - ``dpm_beam``
+     - 17,000
+     - 13,583
+     - 13,191
+     - 3,143
+   * - ``dpm_top``, own logic
+     - 14,000
+     - 20,236
+     - 19,570
+     - 4,437
+
+The partition comes out a fifth under its estimate and the top nearly half
+over it. Of the top's cells the moment unit alone takes about 13,000: the
+CORDIC 4,200, the noise subtraction's 10x32 multiplies 1,550, the four
+tables 1,200, the two dB scalers 730 and the per-beam working copies of
+noise and threshold 320 flops. The arbiter's capture banks and the output
+FIFO take most of the rest. Neither level was padded or cut to reach its
+estimate; both stay well inside the sign-off bar of twice the estimate.
+After scan, placement and repair the partition holds 17,725 cells, of which
+2,245 are buffers and 1,546 ties.
+
+Floorplan and power
+-------------------
+
+The outline of both levels is derived in the floorplan notes ("Floorplan",
+in the flow folder), which the floorplan scripts follow. In short, the
+partition's core is 1,702.56 x 1,704.78 um at 52.9% utilization with the
+scan flops counted, its die 1,725.60 x 1,731.24 um in the routed run, and the top's die
+3,719.52 um square with spine arms about 260 um wide. The partition's
+port budgets are derived in the notes on port budgets ("Port budgets").

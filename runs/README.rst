@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at the slow
+corner for setup and the fast corner for hold, with 5% OCV and the
+specification's uncertainty. Placement figures use ideal clocks and
+placement parasitics; routed and sign-off figures use extracted parasitics.
+Each run that decided something has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 9 9 9 16 10 19
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - ``beam-place``
+     - placed
+     - +0.64
+     - 0
+     - +0.09
+     - 599 edges by one track (trial global route)
+     - not run
+     - 1,538,793 um2, 53%
+   * - ``beam-place-region``
+     - placed
+     - -0.65
+     - -27.4
+     - not read
+     - over the upper SRAM row
+     - not run
+     - as above
+   * - ``top-place``
+     - placed
+     - +0.87
+     - 0
+     - +0.35
+     - 44 edges (trial global route)
+     - not run
+     - top cells 0.45 mm2
+   * - ``beam-route``
+     - signed off except structure, mutants, record
+     - +0.075
+     - 0
+     - +0.132
+     - 0
+     - 0 (router, kit deck with extra rules)
+     - 1,574,814 um2, 54%
+   * - ``top-route``
+     - routed, GDS, sign-off without DRC
+     - +0.366
+     - 0
+     - +0.054
+     - 0
+     - 0 (router); kit deck not finished
+     - top cells 503,748 um2, die 13.83 mm2
+
+Records
+-------
+
+* ``2026-12-25-beam-place.rst``: the partition's first placement, and the
+  placement region for the products that was tried and dropped.
+* ``2026-12-25-beam-route.rst``: the partition from placement to sign-off.
+* ``2026-12-25-top-route.rst``: the H-tree, the top's routing and its
+  sign-off run.
+* ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
+  Verilator only.
