@@ -342,6 +342,33 @@ check-clock: check-scan
 	  grep -q "^PASS" $(CHECKS)/clock/$(corner).log || status=1;) \
 	exit $$status
 
+# Flat timing of the top with its four partitions, from the sign-off runs'
+# netlists and parasitics, each mode at each corner (make -j 4 runs them side
+# by side). The partition budgets are printed against flat timing.
+FLAT := $(BUILD)/flat
+FLAT_OUT_dpm_top ?= $(BUILD)/signoff/dpm_top
+FLAT_OUT_dpm_beam ?= $(BUILD)/signoff/dpm_beam
+FLAT_THREADS := 1
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+FLAT_BUDGETS_func := BUDGET_OUTSIDE=4.5 BUDGET_INSIDE=4.4 BUDGET_HOLD=0.25
+FLAT_BUDGETS_shift := BUDGET_OUTSIDE=16.0 BUDGET_INSIDE=23.71 BUDGET_HOLD=0.25
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+flat_libs = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+	$(foreach m,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
+flat_spef = $(FLAT_OUT_$(1))/parasitics/$(CELL_CORNER_$(2)).spef
+.PHONY: check-flat-timing
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
+check-flat-timing-%:
+	@mkdir -p $(FLAT)/$*
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	LIBS="$(call flat_libs,$(word 2,$(subst -, ,$*)))" \
+	NETLIST_BEAM=$(FLAT_OUT_dpm_beam)/layout/final.v NETLIST_TOP=$(FLAT_OUT_dpm_top)/layout/final.v \
+	SPEF_BEAM=$(call flat_spef,dpm_beam,$(word 2,$(subst -, ,$*))) SPEF_TOP=$(call flat_spef,dpm_top,$(word 2,$(subst -, ,$*))) \
+	SDC=constraints/dpm_top/$$mode.sdc $(FLAT_BUDGETS_$(word 1,$(subst -, ,$*))) LABEL="$$mode $$corner" WORK=$(FLAT)/$* \
+	$(STA) -no_init -exit -threads $(FLAT_THREADS) scripts/checks/flat_timing.tcl > $(FLAT)/$*.log 2>&1; \
+	status=$$?; grep -vE "^(Warning|OpenSTA|License|This |under )" $(FLAT)/$*.log | grep .; \
+	test $$status -eq 0 && grep -q "^PASS" $(FLAT)/$*.log
+
 # Continuous integration: bench and mutants at both levels, the partition's
 # flow through placement with its floorplan check and equivalence, and the
 # early sign-off run of each level (the top on its synthesized netlist)

@@ -85,14 +85,19 @@ First review
        paths.
      - medium
      - 4.5 ns outside and 4.4 ns inside, with hold budgets on every port.
-     - flat timing across both levels at both corners (not yet run)
+     - flat timing across both levels at both corners (``make
+       check-flat-timing``): boundary setup passes, but func slow reads
+       -0.150 ns inside the partitions and the top keeps less than its
+       hold share; both are open
    * - D10
      - Boundary hold against the hold-buffer limit, with only the skew
        limit to bound the offset between the levels' clock arrivals.
      - medium
      - Mean arrivals at the top's registers lie within 150 ps of the
        partitions', at both corners.
-     - arrival and hold-buffer measurements (not yet run)
+     - the H-tree script's arrival report and ``make check-hold-share``:
+       offset +19 ps slow and -43 ps fast, hold buffers 3.46% of the top's
+       cell area
    * - D11
      - The spine was too narrow for the arbiter and the moment unit.
      - medium
