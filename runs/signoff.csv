@@ -1,0 +1,16 @@
+name,figure,value
+dpm_beam,bench_gate_interval_cycles,2
+dpm_beam,bench_last_pulse_gate_interval_cycles,4
+dpm_beam,bench_latency_cycles,27
+dpm_beam,cell_area_um2,368927
+dpm_beam,core_area_um2,2.91385e+06
+dpm_beam,die_area_um2,2.98743e+06
+dpm_beam,excepted_endpoints,0
+dpm_beam,exceptions,2
+dpm_beam,hold_slack_ns,0.132263
+dpm_beam,period_ns,9.71
+dpm_beam,power_mw,51.8245
+dpm_beam,setup_slack_ns,0.075215
+dpm_beam,synth_cells,13671
+dpm_beam,timed_endpoints,17495
+dpm_beam,wire_length_um,2.38256e+06
