@@ -51,6 +51,14 @@ Each run that decided something has a record beside this table.
      - 0
      - 0 (router, kit deck with extra rules)
      - 1,574,814 um2, 54%
+   * - ``beam-signoff``
+     - SIGNOFF PASS
+     - +0.075
+     - 0
+     - +0.132
+     - 0
+     - 0 (kit deck without extra rules)
+     - 368,927 um2 of cells, 54%
    * - ``top-route``
      - routed, GDS, sign-off without DRC
      - +0.366
@@ -66,6 +74,7 @@ Records
 * ``2026-12-25-beam-place.rst``: the partition's first placement, and the
   placement region for the products that was tried and dropped.
 * ``2026-12-25-beam-route.rst``: the partition from placement to sign-off.
+* ``2026-12-25-beam-signoff.rst``: the partition's sign-off.
 * ``2026-12-25-top-route.rst``: the H-tree, the top's routing and its
   sign-off run.
 * ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
