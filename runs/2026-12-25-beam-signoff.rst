@@ -23,5 +23,5 @@ Compared with run ``beam-route``, the structure check passes with
 ``cfg_gates[9]`` listed under ``[[allow]]``, the mutant check passes with
 the bench's round-robin and queued-dwell checks, and DRC took 9 minutes
 instead of two and a half hours because the kit's extra rules are left out
-(``extra_rules = false``). Those rules passed on this layout in run
-``beam-route``.
+(``extra_rules = false``). Those rules passed in run ``beam-route``, on a
+GDS written from the same routed database.
