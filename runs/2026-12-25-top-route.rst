@@ -39,3 +39,8 @@ partitions +0.50 ns, 1,462 hold buffers (3.4% of the top's cell area), IR
 drop 0.063%. The kit's DRC deck runs flat over the whole die, partitions
 and SRAMs included; after an hour it was still in the front-end rules at 21
 GB and was stopped with the machine out of memory. The top's DRC is open.
+
+After the partition signed off (run ``beam-signoff``), ``signoff run
+signoff/dpm_top.toml --only levels,lvs`` passed both checks on the same
+GDS, and their two pending rows were removed. The top's DRC and its record
+stay open.
