@@ -13,7 +13,7 @@ PYTHON := python3
 include tools/tools.mk
 
 .PHONY: all synth floorplan place check check-floorplan FORCE
-all: dpm_beam-place dpm_top-place check
+all: dpm_beam-final dpm_top-route handoff
 
 # Libraries for synthesis, slow corner
 SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -63,7 +63,7 @@ endef
 results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 flow_files = $(wildcard flow/$(1)/*) $(filter-out $(LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl)) constraints/$(1)/func.sdc tools/tools.mk $(VIEWS_$(1))
 # Scripts of the stages after placement, which rerun only those stages
-LATE_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/post_grt.tcl flow/scripts/write_abstract.tcl
+LATE_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/post_grt.tcl flow/scripts/write_abstract.tcl flow/scripts/write_sdc.tcl
 VIEWS_dpm_top = $(foreach view,dpm_beam.lef dpm_beam_slow.lib dpm_beam_fast.lib,$(BUILD)/dpm_beam/views/$(view))
 
 # Synthesis
@@ -216,6 +216,34 @@ $(BUILD)/dpm_top/clock_tree.png: $(BUILD)/dpm_top/final.def
 dpm_top-route: $(BUILD)/dpm_top/final.def $(BUILD)/dpm_top/routed.png $(BUILD)/dpm_top/clock_tree.png ;
 dpm_top-gds: $(BUILD)/dpm_top/final.gds ;
 
+# Hand-off: for each level the GDS, the abstract LEF, a timing model and
+# parasitics for each corner, the routed netlist, and the constraints of both
+# modes as plain SDC with the port delays resolved. The top's timing models
+# read the partition's model of the same corner.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_DB_dpm_beam = $(BEAM_RESULTS)/6_1_fill.odb
+HANDOFF_DB_dpm_top = $(TOP_RESULTS)/6_final.odb
+handoff_libs_dpm_beam = $(call corner_libs,$(1))
+handoff_libs_dpm_top = $(call corner_libs,$(1)) $(BUILD)/dpm_beam/views/dpm_beam_$(1).lib
+.PHONY: handoff
+handoff: handoff-dpm_beam handoff-dpm_top
+handoff-dpm_beam: $(BUILD)/dpm_beam/abstract.done
+handoff-dpm_top: $(BUILD)/dpm_top/final.gds $(BUILD)/dpm_beam/abstract.done
+handoff-%:
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$*/log
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call handoff_libs_$*,$(corner))" VIEW_NAME=$* \
+	VIEW_DIR=$(HANDOFF)/$* DB_IN=$(HANDOFF_DB_$*) SDC_IN=constraints/$*/func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(call run_pnr_script,flow/scripts/write_abstract.tcl,$(HANDOFF)/$*/log/view_$(corner).log);)
+	$(foreach mode,func shift,VIEW_LIBS="$(call handoff_libs_$*,slow)" DB_IN=$(HANDOFF_DB_$*) \
+	SDC_IN=constraints/$*/$(mode).sdc SDC_OUT=$(HANDOFF)/$*/$*_$(mode).sdc \
+	$(call run_pnr_script,flow/scripts/write_sdc.tcl,$(HANDOFF)/$*/log/sdc_$(mode).log);)
+	rm -f $(HANDOFF)/$*/view_*.sdc
+	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
+	ls $(HANDOFF)/$*
+
 # Equivalence of the placed netlist with the RTL, scan shift held off
 EQUIV_CLOCKS_dpm_beam := clk
 EQUIV_CLOCKS_dpm_top := clk apb_clk
@@ -352,9 +380,10 @@ FLAT_THREADS := 1
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 FLAT_BUDGETS_func := BUDGET_OUTSIDE=4.5 BUDGET_INSIDE=4.4 BUDGET_HOLD=0.25
 FLAT_BUDGETS_shift := BUDGET_OUTSIDE=16.0 BUDGET_INSIDE=23.71 BUDGET_HOLD=0.25
-KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-flat_libs = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
-	$(foreach m,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
+# The same Liberty as the flow and the sign-off runs read. The kit's own
+# copies are a later revision and time the partition's slowest SRAM path
+# about 0.24 ns slower.
+flat_libs = $(call corner_libs,$(1))
 flat_spef = $(FLAT_OUT_$(1))/parasitics/$(CELL_CORNER_$(2)).spef
 .PHONY: check-flat-timing
 check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
@@ -368,6 +397,24 @@ check-flat-timing-%:
 	$(STA) -no_init -exit -threads $(FLAT_THREADS) scripts/checks/flat_timing.tcl > $(FLAT)/$*.log 2>&1; \
 	status=$$?; grep -vE "^(Warning|OpenSTA|License|This |under )" $(FLAT)/$*.log | grep .; \
 	test $$status -eq 0 && grep -q "^PASS" $(FLAT)/$*.log
+
+# Sign-off: both levels built to GDS, the sign-off command on the partition
+# and then on the top, and the project's own checks. Every part runs, and the
+# target fails at the end if one did. SIGNOFF_RUN_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_RUN_ARGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+.PHONY: signoff
+signoff: dpm_beam-final dpm_beam-views dpm_top-route dpm_top-gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; for level in dpm_beam dpm_top; do \
+	  echo "sign-off of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|OPEN|SIGNOFF)" $(SIGNOFF_LOGS)/$$level.log; \
+	  grep -qE "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_LOGS)/$$level.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k checks check-flat-timing || status=1; \
+	exit $$status
 
 # Continuous integration: bench and mutants at both levels, the partition's
 # flow through placement with its floorplan check and equivalence, and the
