@@ -180,6 +180,7 @@ $(BUILD)/dpm_beam/abstract.done: $(BUILD)/dpm_beam/abstract.stamp
 	touch $@
 
 $(BUILD)/dpm_top/floorplan.stamp: $(BUILD)/dpm_beam/abstract.done
+$(BUILD)/dpm_beam/views/dpm_beam.gds: $(BUILD)/dpm_beam/abstract.done ;
 
 # Top from the H-tree to the routed layout, then the GDS with the partition
 # merged. Layout runs of the top take four threads.
