@@ -417,7 +417,7 @@ signoff: dpm_beam-final dpm_beam-views dpm_top-route dpm_top-gds
 	$(MAKE) --no-print-directory -k checks check-flat-timing || status=1; \
 	exit $$status
 
-# Continuous integration: bench and mutants at both levels, the partition's
+# Continuous integration: bench, coverage and mutants at both levels, the partition's
 # flow through placement with its floorplan check and equivalence, and the
 # early sign-off run of each level (the top on its synthesized netlist)
 CI_DIR := $(BUILD)/ci
@@ -426,8 +426,8 @@ SIGNOFF ?= signoff
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/dpm_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/dpm_top
-	$(SIGNOFF) run signoff/dpm_beam.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/dpm_beam
+	$(SIGNOFF) run signoff/dpm_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/dpm_top
+	$(SIGNOFF) run signoff/dpm_beam.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/dpm_beam
 
 ci-flow: check-floorplan dpm_beam-equiv
 
