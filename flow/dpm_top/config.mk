@@ -58,8 +58,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/dpm_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(PROJECT_DIR)/constraints/dpm_top/func.sdc
 export CTS_CLUSTER_SIZE = 8
-export HOLD_UNCERTAINTY = 0.05
-export PARTITION_HOLD_MARGIN = 0.25
+export TOP_HOLD_SHARE = 0.25
+export TOP_SETUP_SHARE = 4.5
+export TOP_SETUP_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/dpm_top/pre_grt.tcl

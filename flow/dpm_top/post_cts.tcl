@@ -13,20 +13,52 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# The top carries 0.25 ns of hold beyond a plain check on every path into
-# and out of a partition. Sign-off reads the layout flat and cannot name
-# these pins, so the margin lives in the repair session only, as hold
-# uncertainty at the partitions' clock pins and at the registers that
-# capture partition outputs. A pin's uncertainty replaces the clock's, so
-# the value holds both.
-set partition_cells [get_cells -filter "ref_name == $::env(PARTITION)"]
-set partition_outputs [get_pins -of_objects $partition_cells -filter "direction == output"]
-set capture_cells [get_cells -quiet -of_objects [get_fanout -from $partition_outputs -endpoints_only] -filter "ref_name != $::env(PARTITION)"]
-set capture_clock_pins [get_pins -quiet -of_objects $capture_cells -filter "is_register_clock == true"]
-set partition_clock_pins [lmap {partition tap iterm} $::htree_taps {get_pins [iterm_name $iterm]}]
-set hold_at_partitions [expr {$::env(HOLD_UNCERTAINTY) + $::env(PARTITION_HOLD_MARGIN)}]
-set_clock_uncertainty -hold $hold_at_partitions [concat $partition_clock_pins $capture_clock_pins]
-puts "hold margin at partitions: [llength $partition_clock_pins] partition and [llength $capture_clock_pins] register clock pins"
+# Partitions at their budgets
+# Each partition is timed here as if it used exactly its own share of every
+# boundary path, so that the repair pads the top's share on the top's side
+# and does not lean on the margin that a partition happens to have. At each
+# corner a partition's outputs change the top's hold share ahead of the
+# top's mean clock arrival, and its inputs hold until the hold share after
+# that mean and set up by the top's setup share after it, less a margin for
+# routing. The scan pins are left out: their paths start at the top's ports
+# and are held to the port budgets. Sign-off times the partitions' own
+# views, so this lives in the repair session only.
+set top_hold_share $::env(TOP_HOLD_SHARE)
+set top_setup_share [expr {$::env(TOP_SETUP_SHARE) - $::env(TOP_SETUP_MARGIN)}]
+set modelled 0
+set unmodelled {}
+foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set top_mean [mean [lindex [top_arrivals $corner] 1]]
+    foreach {partition tap iterm} $::htree_taps {
+        set clock_pin [get_pins [iterm_name $iterm]]
+        set tap_time [clock_arrival [iterm_name $iterm] $corner]
+        set cell [get_cells [[$iterm getInst] getName]]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set outputs [lsearch -all -inline -not -glob [lmap pin $outputs {get_full_name $pin}] */scan_out*]
+        set_assigned_delay -cell -min -scene $corner -from $clock_pin -to [get_pins $outputs] \
+            [expr {$top_mean - $top_hold_share - $tap_time}]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {$pin eq $clock_pin || [string match */scan_* [get_full_name $pin]]} {
+                continue
+            }
+            set hold_check [expr {$top_mean + $top_hold_share - $tap_time}]
+            set setup_check [expr {$tap_time - $top_mean + $period - $setup_uncertainty - $top_setup_share}]
+            if {[catch {set_assigned_check -hold -scene $corner -from $clock_pin -to $pin $hold_check}]
+                && [catch {set_assigned_check -removal -scene $corner -from $clock_pin -to $pin $hold_check}]} {
+                lappend unmodelled [get_full_name $pin]
+                continue
+            }
+            if {[catch {set_assigned_check -setup -scene $corner -from $clock_pin -to $pin $setup_check}]
+                && [catch {set_assigned_check -recovery -scene $corner -from $clock_pin -to $pin $setup_check}]} {
+                lappend unmodelled [get_full_name $pin]
+                continue
+            }
+            incr modelled
+        }
+    }
+}
+puts "partitions at their budgets: $modelled input checks, [llength $outputs] outputs a partition, unmodelled: [lsort -unique $unmodelled]"
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -504,10 +504,16 @@ foreach direction {in out} {
                 set verdict [expr {$figure <= $budget ? "within" : "OVER"}]
                 puts [format "  %s budget, %s side: %.3f of %.2f ns used (%s), %s" $check $side $figure $budget $verdict \
                     [describe [lindex $most 2]]]
+                if {$verdict ne "within"} {
+                    fail [format "%s budget of the %s side over by %.3f ns" $check $side [expr {$figure - $budget}]]
+                }
             } else {
                 set verdict [expr {$figure >= $::env(BUDGET_HOLD) ? "within" : "SHORT"}]
                 puts [format "  %s budget, %s side: %.3f ns, at least %.2f (%s), %s" $check $side $figure $::env(BUDGET_HOLD) $verdict \
                     [describe [lindex $most 2]]]
+                if {$verdict ne "within"} {
+                    fail [format "%s budget of the %s side short by %.3f ns" $check $side [expr {$::env(BUDGET_HOLD) - $figure}]]
+                }
             }
         }
     }
