@@ -68,6 +68,35 @@ Each run that decided something has a record beside this table.
      - 0 (router); kit deck not finished
      - top cells 503,748 um2, die 13.83 mm2
 
+   * - ``release-1``
+     - SIGNOFF PASS at both levels, from a clean checkout
+     - +0.075 / +0.366
+     - 0
+     - +0.132 / +0.054
+     - 0
+     - 0 at both levels (extra rules off)
+     - partition 368,927 um2 of cells; top 503,748 um2, die 13.83 mm2
+   * - ``release-2``
+     - SIGNOFF PASS at both levels and every own check, from a clean
+       checkout
+     - +0.075 / +0.317
+     - 0
+     - +0.132 / +0.056
+     - 0
+     - 0 at both levels (extra rules off)
+     - partition 368,927 um2 of cells; top 525,311 um2, die 13.83 mm2
+
+   * - ``beam-grt-gap36``
+     - global route, dropped
+     - -0.57
+     - not read
+     - +0.10
+     - 0 at the end, after all 30 extra passes
+     - not run
+     - as ``release-2``, upper SRAMs 36 um apart
+
+In the ``release`` rows the figures are partition / top.
+
 Records
 -------
 
@@ -77,5 +106,9 @@ Records
 * ``2026-12-25-beam-signoff.rst``: the partition's sign-off.
 * ``2026-12-25-top-route.rst``: the H-tree, the top's routing and its
   sign-off run.
+* ``2026-12-25-release.rst``: ``make signoff`` on a clean checkout, the
+  top's DRC in tiles, the Liberty of flat timing, the top's repair against
+  partitions at their budgets, and the partition's congestion at global
+  route.
 * ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
   Verilator only.
