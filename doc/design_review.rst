@@ -85,19 +85,18 @@ First review
        paths.
      - medium
      - 4.5 ns outside and 4.4 ns inside, with hold budgets on every port.
-     - flat timing across both levels at both corners (``make
-       check-flat-timing``): boundary setup passes, but func slow reads
-       -0.150 ns inside the partitions and the top keeps less than its
-       hold share; both are open
+     - flat timing across both levels at both corners and in both modes
+       (``make check-flat-timing``, run ``release-2``): every path meets,
+       and each side keeps its setup budget and its 0.25 ns hold share
    * - D10
      - Boundary hold against the hold-buffer limit, with only the skew
        limit to bound the offset between the levels' clock arrivals.
      - medium
      - Mean arrivals at the top's registers lie within 150 ps of the
        partitions', at both corners.
-     - the H-tree script's arrival report and ``make check-hold-share``:
-       offset +19 ps slow and -43 ps fast, hold buffers 3.46% of the top's
-       cell area
+     - ``make check-clock`` and ``make check-hold-share`` (run
+       ``release-2``): offset +1 ps slow and -29 ps fast, hold buffers 7.38%
+       of the top's cell area with the top padding its own hold share
    * - D11
      - The spine was too narrow for the arbiter and the moment unit.
      - medium

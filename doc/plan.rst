@@ -104,10 +104,10 @@ Magnitude and phase
 
 V(x, y) is a CORDIC in vectoring mode on a complex integer (x, y) of up to 42
 bits signed. It returns a magnitude R and a shift s, so that R x 2^s is
-K |x + jy| with K = 1.64676, and an angle A in 16-bit binary angle units
+K ``|x + jy|`` with K = 1.64676, and an angle A in 16-bit binary angle units
 (65536 for 360 degrees).
 
-1. M = max(|x|, |y|). s is the smallest s >= 0 with floor(M / 2^s) < 2^20.
+1. ``M = max(|x|, |y|)``. s is the smallest s >= 0 with floor(M / 2^s) < 2^20.
    x' = floor(x / 2^s), y' = floor(y / 2^s) (arithmetic shifts).
 2. If x' < 0: x0 = -x', y0 = -y', z0 = 32768. Otherwise x0 = x', y0 = y',
    z0 = 0.
@@ -274,7 +274,7 @@ its timing view. Inside the partition the tree starts at the clock pin in
 the middle of the north edge, and the SRAMs' clock pins join the register
 tree.
 
-.. list-table:: Clock figures of the routed top, extracted, both levels
+.. list-table:: Clock figures of both levels, flat with extracted parasitics
    :header-rows: 1
 
    * - Figure
@@ -283,25 +283,23 @@ tree.
      - Fast
    * - Tap arrivals, u_beam0 to u_beam3 (ns)
      - within 0.1 of each other
-     - 0.912 to 0.916
-     - 0.397 to 0.402
+     - 0.950 to 0.955
+     - 0.414 to 0.419
    * - Insertion delay (ns)
      - 5.1
-     - 2.36
-     - 1.05
+     - 2.480
+     - 1.092
    * - Skew over all registers of both levels (ns)
      - 0.7
-     - 0.242
-     - 0.140
+     - 0.262
+     - 0.142
    * - Mean arrival, top minus partitions (ns)
      - within 0.15
-     - +0.019
-     - -0.043
+     - +0.001
+     - -0.029
 
-These come from the run recorded in the runs table as ``top-route``. The
-skew and offset use the partition's internal insertion from its timing
-views, not a flat timing run across both levels, which has not been run
-yet.
+These come from ``make check-clock`` on the layouts of run ``release-2``,
+which times both levels' routed netlists flat with the flow's parasitics.
 
 In ``shift`` mode ``test_mode`` selects ``clk`` for the APB domain through
 ``dpm_clock_mux``, so every chain shifts on the core tree at 25 MHz. Clock
@@ -371,8 +369,26 @@ Floorplan and power
 -------------------
 
 The outline of both levels is derived in the floorplan notes ("Floorplan",
-in the flow folder), which the floorplan scripts follow. In short, the
-partition's core is 1,702.56 x 1,704.78 um at 52.9% utilization with the
-scan flops counted, its die 1,725.60 x 1,731.24 um in the routed run, and the top's die
-3,719.52 um square with spine arms about 260 um wide. The partition's
+in the flow folder), which the floorplan scripts follow. At RTL freeze the
+partition's netlist holds 305,868 um2 of cells with the scan flops counted
+and 1,205,887 um2 of SRAM. At 52% that gives a core of 1,705.44 x
+1,708.56 um on the site grid (51.9% as drawn) and, with the ring around it,
+the outline below. The top's die is square, twice the partition plus the
+spine, with spine arms about 260 um wide.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - die_area_um2
+   * - ``dpm_beam``
+     - 1,725.60 x 1,731.24
+     - 2,987,428
+   * - ``dpm_top``
+     - 3,719.52 x 3,719.52
+     - 13,834,829
+
+These come from the floorplan of the build that ``make signoff`` made from a
+clean checkout at the freeze (run ``release-1`` in the runs table). The partition's
 port budgets are derived in the notes on port budgets ("Port budgets").
