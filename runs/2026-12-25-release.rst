@@ -120,6 +120,12 @@ now with its budget failures in place::
 The partition is the same in both runs. ``runs/signoff.csv`` holds the
 figures of ``release-2`` for both levels.
 
+RTL freeze is declared with this run, at commit 23110bb; the RTL has not
+changed since f20eca6, and no report of either run asked for a change. The
+outline at freeze is the one this run's floorplan drew: ``dpm_beam`` 1,725.60
+x 1,731.24 um (die_area_um2 2,987,428), ``dpm_top`` 3,719.52 um square
+(13,834,829).
+
 Partition congestion at global route
 ------------------------------------
 
