@@ -94,7 +94,8 @@ sees each port timed from T plus that mean.
      - ``clk``
      - 3.88 / 0.0, idle in ``func``
 
-``apb_clk`` is asynchronous to ``clk`` and has its own small tree. Both
+``apb_clk`` is asynchronous to ``clk`` and reaches its registers through the
+clock mux and a small tree of its own. Both
 resets assert asynchronously and are bounded at one core period to their
 synchronizers, with no hold check; each must stay low for at least 4
 ``apb_clk`` cycles with both clocks running.
