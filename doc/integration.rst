@@ -62,8 +62,11 @@ the 3% allowed per rail. Together the two levels drop under 0.2%. The workload r
 typical corner, 51.8 mW of it in each partition.
 
 The block holds no metal fill. The kit's density rules have not been run on
-it, and its extra DRC rules only on the partition; the main rules pass
-without a marker at both levels.
+it. Its main DRC rules pass without a marker at both levels. The extra
+rules passed on the partition alone; on the top a run of them was stopped
+unfinished and had found 14 minimum-area markers (M2.d, M3.d, M5.d), metal
+islands of about 0.06 um2 at partition pins on the spine-facing edges,
+which are not yet mended.
 
 Clocks and timing
 -----------------

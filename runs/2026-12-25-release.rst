@@ -147,3 +147,25 @@ east mouth of the product channel (run ``beam-grt-gap36``). Neither was
 kept. The remedy is a floorplan that gives the north band's wires a wider
 way into the channel than a plain channel under 40 um gives, which the
 frozen outline does not leave room for.
+
+Extra DRC rules on the top
+--------------------------
+
+Run ``top-extra-drc``: ``signoff run --only drc`` on the top of
+``release-2`` from a scratch copy of the configuration with
+``extra_rules = true``. The deck ran the extra rules in six parts side by
+side. After three hours five had finished and one had used 182 minutes of
+one core; the run was stopped there and gave no verdict. The finished parts
+hold 14 markers, all minimum area (0.144 um2)::
+
+  M2.d  1   (1995.255, 2826.875) to (1995.465, 2827.165)
+  M3.d  7   e.g. (1723.535, 926.84) to (1723.825, 927.04)
+  M5.d  6   e.g. (1995.40, 939.86) to (1995.69, 940.06)
+
+Each is an island of about 0.06 um2, 2 um inside a partition's
+spine-facing edge (the western partitions end at x = 1,725.60 um, the
+eastern begin at 1,993.92 um), where the top's wires land on partition
+pins. The partition alone passed the extra rules, so they most likely come from the
+top's side of those connections. They are not mended; the release bar of
+the sign-off command leaves the extra rules out at this size, and the
+README lists them.

@@ -95,6 +95,15 @@ Each run that decided something has a record beside this table.
      - not run
      - as ``release-2``, upper SRAMs 36 um apart
 
+   * - ``top-extra-drc``
+     - the kit's extra DRC rules on the top of ``release-2``, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14 markers in the finished parts (M2.d, M3.d, M5.d); no verdict
+     - as ``release-2``
+
 In the ``release`` rows the figures are partition / top.
 
 Records
