@@ -29,9 +29,14 @@ set_load 0.010 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 # APB and core crossings
-# Every path between the two clocks ends in a synchronizer of the request and
-# acknowledge handshake or of the core reset's copy, so it is bounded by one
-# core period instead of being timed between unrelated edges.
+# The request and acknowledge flags and the reset copies cross through
+# two-flop synchronizers. The address, write data and response buses are
+# caught by plain registers, but each is held stable from the request until
+# the acknowledge returns, and the far side takes it only after the
+# synchronized flag, two or more cycles later. One core period therefore
+# bounds every path between the clocks. The bench's reset_sweep test shows
+# a register loading the old or the new value whole under resets in every
+# cycle of a write.
 set_max_delay $period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # Hold between asynchronous clocks is covered by the synchronizers.
