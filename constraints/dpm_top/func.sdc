@@ -25,8 +25,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Port environment
+# Data inputs are timed for setup behind the specified driver and for hold
+# with an ideal edge, since a stronger driver at the chip level brings the
+# data sooner.
 set_load 0.010 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk apb_clk}]
+set_driving_cell -max -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_input_transition -min 0.0 [all_inputs -no_clocks]
 
 # APB and core crossings
 # The request and acknowledge flags and the reset copies cross through
