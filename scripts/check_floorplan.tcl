@@ -124,14 +124,37 @@ if {[llength $sums] != 4 || [llength $history] != 1} {
     if {![near [lindex $s0 0] $core_left $grid] || ![near [lindex $s2 0] $core_left $grid]} {
         fail "S0 and S2 are not on the west edge of the core"
     }
-    if {![near [lindex $s0 0] [lindex $s2 0] $grid] || ![near [lindex $s1 0] [lindex $s3 0] $grid]} {
-        fail "the sum SRAMs are not in two columns"
+    if {![near [lindex $s2 1] [lindex $s3 1] $grid]} {
+        fail "S2 and S3 are not in one row"
+    }
+    if {![near [lindex $s3 2] $core_right $grid]} {
+        fail "S3 is not on the east edge of the core"
     }
     set gap [expr {[lindex $s1 0] - [lindex $s0 2]}]
     if {$gap < $channel - 1.0 || $gap >= 40.0} {
-        fail [format "channel between the columns %.1f um, wanted %s and under 40" $gap $channel]
+        fail [format "channel between S0 and S1 %.1f um, wanted %s and under 40" $gap $channel]
     } else {
-        pass [format "channel between the columns %.1f um" $gap]
+        pass [format "channel between S0 and S1 %.1f um" $gap]
+    }
+
+    # The corridor between S2 and S3 holds logic, so it is no plain channel.
+    set corridor_left [expr {[lindex $s2 2] + $keepout}]
+    set corridor_right [expr {[lindex $s3 0] - $keepout}]
+    set corridor_cells 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        lassign [box_um [$inst getBBox]] left bottom right top
+        if {$left >= $corridor_left && $right <= $corridor_right && $bottom >= [lindex $s2 1] && $top <= [lindex $s2 3]} {
+            incr corridor_cells
+        }
+    }
+    set corridor [expr {[lindex $s3 0] - [lindex $s2 2]}]
+    if {$corridor < 40.0 || $corridor_cells == 0} {
+        fail [format "corridor between S2 and S3 %.1f um with %d cells, wanted a logic corridor of 40 um or more" $corridor $corridor_cells]
+    } else {
+        pass [format "corridor between S2 and S3 %.1f um, %d cells" $corridor $corridor_cells]
     }
     set middle [expr {[lindex $s2 1] - [lindex $s0 3]}]
     if {abs($middle - $product_channel) > 0.1 * $product_channel} {
@@ -172,6 +195,66 @@ if {$intruders == 0} {
     pass "no cell within $keepout um of an SRAM"
 } elseif {$intruders > 5} {
     fail "$intruders cells in all lie in SRAM keep-outs"
+}
+
+# Read-data registers beside the SRAM pins
+# Each A_DOUT drives one register, through a buffer at most, which must sit
+# within the keep-out and three rows of its pin, measured from the pin to the
+# register's nearest edge.
+proc read_registers {net depth} {
+    set found {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+            continue
+        }
+        set inst [$sink getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            lappend found $inst
+        } elseif {$depth > 0 && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[read_registers [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+set reach [expr {$keepout + 3 * 3.78 + 0.5}]
+set far 0
+set captured 0
+set pins 0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[llength [[$iterm getNet] getITerms]] < 2} {
+            continue
+        }
+        incr pins
+        lassign [box_um [$iterm getBBox]] pin_left pin_bottom pin_right pin_top
+        foreach inst [read_registers [$iterm getNet] 2] {
+            incr captured
+            lassign [box_um [$inst getBBox]] left bottom right top
+            set dx [expr {max(0.0, max($left - $pin_right, $pin_left - $right))}]
+            set dy [expr {max(0.0, max($bottom - $pin_top, $pin_bottom - $top))}]
+            if {$dx > $reach || $dy > $reach} {
+                incr far
+                if {$far <= 5} {
+                    fail [format "[$inst getName] lies %.1f um from [$macro getName]/[[$iterm getMTerm] getName]" [expr {max($dx, $dy)}]]
+                }
+            }
+        }
+    }
+}
+if {$captured != $pins} {
+    fail "$captured read-data registers found for $pins connected SRAM outputs"
+} elseif {$far == 0} {
+    pass [format "%d read-data registers within %.1f um of their SRAM pins" $captured $reach]
+} elseif {$far > 5} {
+    fail "$far read-data registers in all lie away from their SRAM pins"
 }
 
 # Pin sides

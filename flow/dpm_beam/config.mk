@@ -27,7 +27,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORE_TARGET_UTILIZATION = 0.52
 export CORE_EDGE_SPACE = 10
 export SRAM_CHANNEL = 20
-export PRODUCT_CHANNEL = 200
+export PRODUCT_CHANNEL = 340
 export SRAM_KEEPOUT = 10
 export MACRO_PLACE_HALO = $(SRAM_KEEPOUT) $(SRAM_KEEPOUT)
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dpm_beam/outline.tcl
@@ -50,9 +50,10 @@ export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
 # Placement
-# The cells fill only about a fifth of the rows that the SRAMs leave free, so
-# the density target keeps them together instead of spreading them out.
-export PLACE_DENSITY = 0.55
+# The cells fill only about a fifth of the rows that the SRAMs leave free.
+# At 0.55 the products and input logic packed round the corridor's top and
+# global routing asked for up to 129% there; at 0.40 they spread enough.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Hold into the SRAMs needs a margin of its own on this kit.
