@@ -78,4 +78,8 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTED_SETUP_MARGIN = 0.35
 export ROUTED_HOLD_MARGIN = 0.1
+# Load and slew limits get the same allowance: a 1.1 mm scan-out net passed
+# the repair and read 306 fF at sign-off, against 300 fF.
+export ROUTED_CAP_MARGIN = 15
+export ROUTED_SLEW_MARGIN = 15
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
