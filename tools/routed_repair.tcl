@@ -3,7 +3,7 @@
 set_extraction_rules_file $::env(EXTRACTION_RULES)
 set_propagated_clock [all_clocks]
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -all_gains -more_rounds \
-    -design_args {-cap_margin 10 -slew_margin 10}
+    -design_args [list -cap_margin $::env(ROUTED_CAP_MARGIN) -slew_margin $::env(ROUTED_SLEW_MARGIN)]
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_post_repair.log
 report_worst_slack -max
 report_worst_slack -min
