@@ -175,7 +175,7 @@ $(BUILD)/dpm_beam/abstract.done: $(BUILD)/dpm_beam/abstract.stamp
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=dpm_beam \
 	VIEW_DIR=$(BUILD)/dpm_beam/views DB_IN=$(BEAM_RESULTS)/6_1_fill.odb \
 	SDC_IN=constraints/dpm_beam/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	$(call run_pnr_script,flow/scripts/write_abstract.tcl,$(BUILD)/dpm_beam/views/$(corner).log);)
+	$(call run_pnr_script,flow/scripts/write_abstract.tcl,$(BUILD)/dpm_beam/views/$(corner).log) &&) true
 	cp $(BUILD)/dpm_beam/final.gds $(BUILD)/dpm_beam/views/dpm_beam.gds
 	touch $@
 
@@ -218,12 +218,18 @@ dpm_top-route: $(BUILD)/dpm_top/final.def $(BUILD)/dpm_top/routed.png $(BUILD)/d
 dpm_top-gds: $(BUILD)/dpm_top/final.gds ;
 
 # Hand-off: for each level the GDS, the abstract LEF, a timing model and
-# parasitics for each corner, the routed netlist, and the constraints of both
-# modes as plain SDC with the port delays resolved. The top's timing models
-# read the partition's model of the same corner.
+# parasitics for each corner, the routed netlist, the same with supply pins
+# and nets for LVS, and the constraints of each mode at each corner as plain
+# SDC. A second set of timing models covers scan shift, in which the APB
+# registers run on clk; its abstracts and parasitics repeat the first and are
+# dropped. The top's timing models read the partition's model of the same
+# corner.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DB_dpm_beam = $(BEAM_RESULTS)/6_1_fill.odb
 HANDOFF_DB_dpm_top = $(TOP_RESULTS)/6_final.odb
+HANDOFF_MODES := func shift
+# The hand-off's own script changes no layout stage's inputs.
+LATE_SCRIPTS += flow/scripts/write_lvs_netlist.tcl
 handoff_libs_dpm_beam = $(call corner_libs,$(1))
 handoff_libs_dpm_top = $(call corner_libs,$(1)) $(BUILD)/dpm_beam/views/dpm_beam_$(1).lib
 .PHONY: handoff
@@ -236,14 +242,68 @@ handoff-%:
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call handoff_libs_$*,$(corner))" VIEW_NAME=$* \
 	VIEW_DIR=$(HANDOFF)/$* DB_IN=$(HANDOFF_DB_$*) SDC_IN=constraints/$*/func.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	$(call run_pnr_script,flow/scripts/write_abstract.tcl,$(HANDOFF)/$*/log/view_$(corner).log);)
-	$(foreach mode,func shift,VIEW_LIBS="$(call handoff_libs_$*,slow)" DB_IN=$(HANDOFF_DB_$*) \
-	SDC_IN=constraints/$*/$(mode).sdc SDC_OUT=$(HANDOFF)/$*/$*_$(mode).sdc \
-	$(call run_pnr_script,flow/scripts/write_sdc.tcl,$(HANDOFF)/$*/log/sdc_$(mode).log);)
+	$(call run_pnr_script,flow/scripts/write_abstract.tcl,$(HANDOFF)/$*/log/view_$(corner).log) &&) true
+	mkdir -p $(HANDOFF)/$*/shift
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call handoff_libs_$*,$(corner))" VIEW_NAME=$*_shift \
+	VIEW_DIR=$(HANDOFF)/$*/shift DB_IN=$(HANDOFF_DB_$*) SDC_IN=constraints/$*/shift.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(call run_pnr_script,flow/scripts/write_abstract.tcl,$(HANDOFF)/$*/log/view_shift_$(corner).log) &&) true
+	mv $(HANDOFF)/$*/shift/$*_shift_*.lib $(HANDOFF)/$*
+	rm -rf $(HANDOFF)/$*/shift
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),VIEW_CORNER=$(corner) \
+	VIEW_LIBS="$(call handoff_libs_$*,$(corner))" DB_IN=$(HANDOFF_DB_$*) SPEF_IN=$(HANDOFF)/$*/$*_$(corner).spef \
+	SDC_IN=constraints/$*/$(mode).sdc SDC_OUT=$(HANDOFF)/$*/$*_$(mode)_$(corner).sdc \
+	$(call run_pnr_script,flow/scripts/write_sdc.tcl,$(HANDOFF)/$*/log/sdc_$(mode)_$(corner).log) &&)) true
 	rm -f $(HANDOFF)/$*/view_*.sdc
+	DB_IN=$(call results,$*)/6_final.odb NETLIST_OUT=$(HANDOFF)/$*/$*_lvs.v \
+	$(call run_pnr_script,flow/scripts/write_lvs_netlist.tcl,$(HANDOFF)/$*/log/lvs_netlist.log)
 	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
 	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
 	ls $(HANDOFF)/$*
+
+# Timing of the top from its hand-off views alone, as a chip integrator
+# would: the abstract, the corner's timing model and the mode's plain SDC,
+# with the block as a black box in a harness netlist. Each mode at the slow
+# and fast corner, once with ideal input edges and once behind the drivers
+# and loads of the sign-off configuration. VIEW_DIR=FOLDER times another
+# hand-off.
+VIEW_DIR ?= $(HANDOFF)/dpm_top
+VIEW_TIMING = $(BUILD)/checks/view_timing
+VIEW_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach drive,ideal driver,$(mode)-$(corner)-$(drive))))
+# Ports with no check: the clocks, the pins under case analysis, and the APB
+# inputs that the slave never reads; in func the resets have no hold check.
+VIEW_UNTIMED_func := clk apb_clk test_mode apb_paddr[0] apb_paddr[1] apb_penable
+VIEW_UNHELD_func := rst_n apb_rst_n
+VIEW_UNTIMED_shift := clk apb_clk test_mode scan_en rst_n apb_rst_n apb_paddr[0] apb_paddr[1] apb_penable
+VIEW_UNHELD_shift :=
+# Port entries of the sign-off configuration, one line for each mode and
+# name pattern: mode, pattern, driving cell, load in fF
+VIEW_PORT_ENTRIES = $(PYTHON) -c 'import sys, tomllib; load = lambda name: tomllib.load(open(name, "rb")); \
+	main = load(sys.argv[1]); more = main.get("include", []); \
+	files = [main] + [load(name) for name in ([more] if isinstance(more, str) else more)]; \
+	[print(mode, name, port.get("driver", "-"), port.get("load_ff", "-")) for data in files \
+	for port in data.get("timing", {}).get("port", []) for mode in port.get("modes", ["*"]) \
+	for name in (port["name"] if isinstance(port["name"], list) else [port["name"]])]' signoff/dpm_top.toml
+# The kit's own cell Liberty, as a chip team reads it, for the driving cell
+VIEW_CELL_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+VIEW_MODEL_func :=
+VIEW_MODEL_shift := _shift
+view_run = $(word $(2),$(subst -, ,$(1)))
+.PHONY: check-view-timing
+check-view-timing:
+	@mkdir -p $(VIEW_TIMING)
+	@$(VIEW_PORT_ENTRIES) > $(VIEW_TIMING)/ports.txt
+	@status=0; $(foreach run,$(VIEW_TIMING_RUNS),echo "$(subst -, ,$(run))"; \
+	  LEF=$(VIEW_DIR)/dpm_top.lef LIB=$(VIEW_DIR)/dpm_top$(VIEW_MODEL_$(call view_run,$(run),1))_$(call view_run,$(run),2).lib \
+	  SDC=$(VIEW_DIR)/dpm_top_$(call view_run,$(run),1)_$(call view_run,$(run),2).sdc \
+	  CELL_LIB=$(VIEW_CELL_LIBS)/sg13g2_stdcell_$(CELL_CORNER_$(call view_run,$(run),2)).lib \
+	  MODE=$(call view_run,$(run),1) DRIVE=$(call view_run,$(run),3) PORTS=$(VIEW_TIMING)/ports.txt \
+	  UNTIMED="$(VIEW_UNTIMED_$(call view_run,$(run),1))" UNHELD="$(VIEW_UNHELD_$(call view_run,$(run),1))" \
+	  WORK=$(VIEW_TIMING)/$(run) LABEL="$(subst -, ,$(run))" \
+	  $(STA) -no_init -exit -threads 1 scripts/checks/view_timing.tcl > $(VIEW_TIMING)/$(run).log 2>&1 || status=1; \
+	  grep -E "^(pins|port checks|worst|PASS|FAIL)" $(VIEW_TIMING)/$(run).log | head -20; \
+	  grep -q "^PASS" $(VIEW_TIMING)/$(run).log || status=1;) \
+	exit $$status
 
 # Equivalence of the placed netlist with the RTL, scan shift held off
 EQUIV_CLOCKS_dpm_beam := clk
