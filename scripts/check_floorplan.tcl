@@ -26,7 +26,6 @@ proc setting {name} {
 }
 set target [setting CORE_TARGET_UTILIZATION]
 set keepout [setting SRAM_KEEPOUT]
-set channel [setting SRAM_CHANNEL]
 set product_channel [setting PRODUCT_CHANNEL]
 set span [setting PIN_CORNER_SPAN]
 set chains [setting SCAN_CHAINS]
@@ -127,34 +126,43 @@ if {[llength $sums] != 4 || [llength $history] != 1} {
     if {![near [lindex $s2 1] [lindex $s3 1] $grid]} {
         fail "S2 and S3 are not in one row"
     }
-    if {![near [lindex $s3 2] $core_right $grid]} {
-        fail "S3 is not on the east edge of the core"
+    if {![near [lindex $s1 2] $core_right 1.0] || ![near [lindex $s3 2] $core_right 1.0]} {
+        fail "S1 and S3 are not on the east edge of the core"
     }
-    set gap [expr {[lindex $s1 0] - [lindex $s0 2]}]
-    if {$gap < $channel - 1.0 || $gap >= 40.0} {
-        fail [format "channel between S0 and S1 %.1f um, wanted %s and under 40" $gap $channel]
-    } else {
-        pass [format "channel between S0 and S1 %.1f um" $gap]
+    if {[lindex $s1 2] > $core_right + 0.001 || [lindex $s3 2] > $core_right + 0.001} {
+        fail "S1 or S3 reaches past the core's east edge"
+    }
+    if {![near [lindex $s0 0] [lindex $s2 0] $grid] || ![near [lindex $s1 0] [lindex $s3 0] $grid]} {
+        fail "the sum SRAMs are not in two columns"
     }
 
-    # The corridor between S2 and S3 holds logic, so it is no plain channel.
-    set corridor_left [expr {[lindex $s2 2] + $keepout}]
-    set corridor_right [expr {[lindex $s3 0] - $keepout}]
-    set corridor_cells 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-            continue
+    # Spaces beside the SRAM rows. One of 40 um or more must hold logic:
+    # here that means cells on at least 5% of the row area outside the
+    # keep-outs, whatever else it carries.
+    set spaces [list \
+        "corridor between S2 and S3" [lindex $s2 2] [lindex $s2 1] [lindex $s3 0] [lindex $s2 3] \
+        "pocket between S0 and S1" [lindex $s0 2] [lindex $s0 1] [lindex $s1 0] [lindex $s0 3]]
+    foreach {label left bottom right top} $spaces {
+        set width [expr {$right - $left}]
+        set inner_left [expr {$left + $keepout}]
+        set inner_right [expr {$right < $core_right - 0.5 ? $right - $keepout : $right}]
+        set rows_area [expr {max(0.0, $inner_right - $inner_left) * ($top - $bottom)}]
+        set used 0.0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+                continue
+            }
+            lassign [box_um [$inst getBBox]] cell_left cell_bottom cell_right cell_top
+            if {$cell_left >= $left && $cell_right <= $right && $cell_bottom >= $bottom && $cell_top <= $top} {
+                set used [expr {$used + ($cell_right - $cell_left) * ($cell_top - $cell_bottom)}]
+            }
         }
-        lassign [box_um [$inst getBBox]] left bottom right top
-        if {$left >= $corridor_left && $right <= $corridor_right && $bottom >= [lindex $s2 1] && $top <= [lindex $s2 3]} {
-            incr corridor_cells
+        set share [expr {$rows_area > 0 ? $used / $rows_area : 0.0}]
+        if {$width >= 40.0 && $share < 0.05} {
+            fail [format "%s is %.1f um wide with %.1f%% of its rows used, a plain channel of 40 um or more" $label $width [expr {100 * $share}]]
+        } else {
+            pass [format "%s %.1f um wide, %.1f%% of its rows used" $label $width [expr {100 * $share}]]
         }
-    }
-    set corridor [expr {[lindex $s3 0] - [lindex $s2 2]}]
-    if {$corridor < 40.0 || $corridor_cells == 0} {
-        fail [format "corridor between S2 and S3 %.1f um with %d cells, wanted a logic corridor of 40 um or more" $corridor $corridor_cells]
-    } else {
-        pass [format "corridor between S2 and S3 %.1f um, %d cells" $corridor $corridor_cells]
     }
     set middle [expr {[lindex $s2 1] - [lindex $s0 3]}]
     if {abs($middle - $product_channel) > 0.1 * $product_channel} {

@@ -26,7 +26,6 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Floorplan
 export CORE_TARGET_UTILIZATION = 0.52
 export CORE_EDGE_SPACE = 10
-export SRAM_CHANNEL = 20
 export PRODUCT_CHANNEL = 340
 export SRAM_KEEPOUT = 10
 export MACRO_PLACE_HALO = $(SRAM_KEEPOUT) $(SRAM_KEEPOUT)
@@ -48,6 +47,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/dpm_beam/pin_place.tcl
 # Scan
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/dpm_beam/scan_ports.tcl
 
 # Placement
 # The cells fill only about a fifth of the rows that the SRAMs leave free.
@@ -78,8 +78,6 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTED_SETUP_MARGIN = 0.35
 export ROUTED_HOLD_MARGIN = 0.1
-# Load and slew limits get the same allowance: a 1.1 mm scan-out net passed
-# the repair and read 306 fF at sign-off, against 300 fF.
-export ROUTED_CAP_MARGIN = 15
-export ROUTED_SLEW_MARGIN = 15
+export ROUTED_CAP_MARGIN = 10
+export ROUTED_SLEW_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

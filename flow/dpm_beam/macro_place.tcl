@@ -32,9 +32,13 @@ proc macro_size {name} {
 lassign [macro_size [lindex $sums 0]] sum_width sum_height
 lassign [macro_size [lindex $history 0]] history_width history_height
 
-# S0 and S1 on the south edge, flipped so that their pins face the channel
-set channel $::env(SRAM_CHANNEL)
-set lower_x [list $core_left [expr {$core_left + $sum_width + $channel}]]
+# S0 and S1 on the south edge at the core's west and east ends, flipped so
+# that their pins face the channel. The pocket between them lies under the
+# corridor and takes part of the readout FIFO. place_macro rounds an origin
+# up to its grid, so the east SRAMs are asked for half a micron inside the
+# core's edge.
+set east_x [expr {$core_right - $sum_width - 0.5}]
+set lower_x [list $core_left $east_x]
 foreach name [lrange $sums 0 1] x $lower_x {
     place_macro -macro_name $name -location [list $x $core_bottom] -orientation MX
 }
@@ -44,8 +48,7 @@ foreach name [lrange $sums 0 1] x $lower_x {
 # operands and terms between the north band and the channel, and the
 # readout beats up to the pins.
 set upper_y [expr {$core_bottom + $sum_height + $::env(PRODUCT_CHANNEL)}]
-set upper_x [list $core_left [expr {$core_right - $sum_width}]]
-foreach name [lrange $sums 2 3] x $upper_x {
+foreach name [lrange $sums 2 3] x $lower_x {
     place_macro -macro_name $name -location [list $x $upper_y] -orientation R0
 }
 
@@ -170,21 +173,53 @@ foreach name [concat $sums $history] {
 # Readout FIFO in a band across the product channel
 # The FIFO takes two 240-bit sums from the accumulate registers and sends one
 # 240-bit beat to the pins. Left free, the placer spread it from the channel
-# up through the corridor, and both buses crossed the upper row. In this
-# fence only the 262 readout wires cross. The band sits nearer the lower row,
-# so that the upper part of the channel keeps room for the corridor's wires
-# and the upper SRAMs' logic.
-set band_height 140.0
-set band_bottom [expr {$core_bottom + $sum_height + $::env(SRAM_KEEPOUT) + 60.0}]
-set region [odb::dbRegion_create $block readout_band]
-odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-    [expr {round($core_right * $dbu)}] [expr {round(($band_bottom + $band_height) * $dbu)}]
-set group [odb::dbGroup_create $region readout_band]
+# up through the corridor, and both buses crossed the upper row. Fenced in
+# the channel, only the beat crosses. The band sits nearer the lower row, so
+# that the part of the channel under S2 and S3 keeps room for the wires that
+# fan out of the corridor, and it reaches down into the pocket between S0
+# and S1. The port registers (rd_*, ready_q) sit at their pins instead.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+proc on_rows {y origin pitch} {
+    expr {$origin + round(($y - $origin) / $pitch) * $pitch}
+}
+set band_bottom [on_rows [expr {$core_bottom + $sum_height + $::env(SRAM_KEEPOUT) + 60.0}] $core_bottom $row_height]
+set band_top [on_rows [expr {$band_bottom + 140.0}] $core_bottom $row_height]
+set pocket_left [expr {$core_left + $sum_width + $::env(SRAM_KEEPOUT)}]
+set pocket_right [expr {$east_x - $::env(SRAM_KEEPOUT)}]
+set region [odb::dbRegion_create $block readout_fifo]
+foreach {left bottom right top} [list $core_left $band_bottom $core_right $band_top $pocket_left $core_bottom $pocket_right $band_bottom] {
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+}
+set group [odb::dbGroup_create $region readout_fifo]
 set members 0
 foreach inst [$block getInsts] {
-    if {[string match u_readout.* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match u_readout.* $name] && ![regexp {^u_readout\.(rd_|ready_q)} $name]} {
         $group addInst $inst
         incr members
     }
 }
-utl::info FLW 905 "$members readout cells in the channel band"
+utl::info FLW 905 "$members readout FIFO cells fenced in the channel"
+
+# Readout port registers at the readout pins
+# Each rd_* port leaves from a register, and the buffer that the flow puts on
+# the port stays where that register is and is left alone by repair. Left
+# free, the registers sat beside the FIFO, 800 um from their pins, and one
+# such port net read 304 fF at sign-off against 300 fF. They are held in the
+# strip of the north band that faces the readout pins.
+set span $::env(PIN_CORNER_SPAN)
+set die [$block getDieArea]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set region [odb::dbRegion_create $block readout_ports]
+odb::dbBox_create $region [expr {round(($core_right - 150.0) * $dbu)}] [expr {round(($die_top - $span) * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region readout_ports]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_readout\.(rd_|ready_q)} [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+utl::info FLW 906 "$members readout port cells held at the readout pins"
