@@ -163,3 +163,80 @@ Second review
      - bench ``test=contention`` (noise and threshold written at random
        points of the readouts), ``test=registers`` (written after gate 0
        has left)
+
+Partition floorplan review
+--------------------------
+
+After the first full pass the partition's floorplan was redrawn: the upper
+SRAMs moved to the core's edges and leave a corridor between the north band
+and the product channel, the read-data registers are fixed at the SRAM pins,
+and the readout FIFO is fenced in the channel. A reviewer who had no part in
+it read the new floorplan against the data flow and the top's pins, from the
+placed and globally routed partition, before it was routed. The design was
+then changed as below and routed (run ``beam-corridor``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The FIFO's fence also held the 262 readout port registers, 1.5 mm of
+       wire from their pins on average; the worst ``rd_*`` output path lost
+       0.55 ns of its 4.4 ns, and the tightest global-route area was the
+       readout wires turning east at the corridor's mouth.
+     - medium
+     - The port registers sit in their own region along the readout pins.
+       The 240 read-multiplexer outputs still cross, so the crossing count
+       is unchanged.
+     - sign-off ``slack`` and ``electrical`` of ``dpm_beam``; flat timing's
+       partition-side budget on the readout paths
+   * - F2
+     - The fence held the FIFO's registers but not its logic, the gates
+       feeding the port registers packed the rows next to it to 83 and 87%,
+       and the band's edges fell in mid-row, so two rows across the whole
+       width held nothing.
+     - low
+     - The band's edges fall on rows, and with the port registers moved the
+       read multiplexer's gates no longer press on the band. The FIFO's
+       other gates are left free.
+     - global route of ``beam-corridor`` (tightest area 114%)
+   * - F3
+     - The strip of 116 um east of S1 held one cell, a plain channel over
+       40 um; the floorplan check did not measure it. The corridor passed
+       the check only because it held some cells (9.6% of its rows).
+     - medium
+     - S1 moves to the core's east edge too, and the FIFO's fence takes in
+       the pocket between S0 and S1 (13% of its rows used). The check now
+       measures every space beside an SRAM row and calls one of 40 um or
+       more plain when under 5% of its rows hold cells. The corridor holds
+       about 6%, since the wires that cross the upper row take most of its
+       tracks. This is listed as a weakness in the README.
+     - ``make check-floorplan`` in CI
+   * - F4
+     - S3 overhung the core by 0.10 um, because place_macro rounds its
+       origin up; the check's 0.5 um tolerance passed it.
+     - low
+     - The east SRAMs are placed half a micron inside the core, and the
+       check fails any SRAM past the core's edge.
+     - ``make check-floorplan``
+   * - F5
+     - Stale text: the global-route settings still spoke of the old strips
+       and channel, and the floorplan notes gave the clock pin at 861 um
+       instead of 863.04 um.
+     - low
+     - Both corrected.
+     - reading
+   * - F6
+     - Every SRAM read-data net gets a buffer, since the flow takes the
+       SRAMs' load limit of 6.4e-14 pF literally; about 0.11 ns on the read
+       path.
+     - low
+     - Not changed: the read path has 1.0 ns of slack at global route, the
+       buffer sits at the pin, and sign-off holds these pins to the
+       constraints' 64 fF.
+     - sign-off ``electrical`` (macro pins listed)
