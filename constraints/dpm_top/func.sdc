@@ -25,13 +25,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Port environment
-# Data inputs are timed for setup behind the specified driver and for hold
-# with an ideal edge, since a stronger driver at the chip level brings the
-# data sooner.
+# An ideal edge at a data input reaches the first register up to 0.05 ns
+# sooner than one behind the specified driver. Every minimum input delay
+# keeps that much, so hold holds for a driver of any strength.
 set_load 0.010 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk apb_clk}]
-set_driving_cell -max -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_input_transition -min 0.0 [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set ideal_edge 0.05
 
 # APB and core crossings
 # The request and acknowledge flags and the reset copies cross through
@@ -64,14 +63,14 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 set lane_budget 6.3
 set lane_in [get_ports {lane_data[*] lane_tag[*] lane_valid[*]}]
 set_input_delay {*}$core -max $lane_budget $lane_in
-set_input_delay {*}$core -min 0.0 $lane_in
+set_input_delay {*}$core -min -$ideal_edge $lane_in
 set_output_delay {*}$core -max $lane_budget [get_ports {lane_ready[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {lane_ready[*]}]
 
 # Moment stream, east edge
 set moment_budget 4.4
 set_input_delay {*}$core -max $moment_budget [get_ports mom_ready]
-set_input_delay {*}$core -min 0.0 [get_ports mom_ready]
+set_input_delay {*}$core -min -$ideal_edge [get_ports mom_ready]
 set_output_delay {*}$core -max $moment_budget [get_ports {mom_data[*] mom_valid}]
 set_output_delay {*}$core -min 0.0 [get_ports {mom_data[*] mom_valid}]
 
@@ -80,13 +79,13 @@ set apb_budget 8.0
 set apb_in [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb -max $apb_budget $apb_in
-set_input_delay {*}$apb -min 0.0 $apb_in
+set_input_delay {*}$apb -min -$ideal_edge $apb_in
 set_output_delay {*}$apb -max $apb_budget $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # Scan, idle in functional operation
 set scan_budget [expr {0.4 * $period}]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min -$ideal_edge [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

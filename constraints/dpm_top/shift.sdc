@@ -25,13 +25,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Port environment
-# Data inputs are timed for setup behind the specified driver and for hold
-# with an ideal edge, since a stronger driver at the chip level brings the
-# data sooner.
+# An ideal edge at a data input reaches the first register up to 0.05 ns
+# sooner than one behind the specified driver. Every minimum input delay
+# keeps that much, so hold holds for a driver of any strength.
 set_load 0.010 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk apb_clk}]
-set_driving_cell -max -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_input_transition -min 0.0 [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set ideal_edge 0.05
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -40,7 +39,7 @@ set port_max [expr {$share * $period}]
 
 # Scan chains
 set_input_delay {*}$core -max $port_max [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min -$ideal_edge [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $port_max [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
@@ -48,6 +47,6 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 set data_in [get_ports {lane_data[*] lane_tag[*] lane_valid[*] mom_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set data_out [get_ports {lane_ready[*] mom_data[*] mom_valid apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$core -max $port_max $data_in
-set_input_delay {*}$core -min 0.0 $data_in
+set_input_delay {*}$core -min -$ideal_edge $data_in
 set_output_delay {*}$core -max $port_max $data_out
 set_output_delay {*}$core -min 0.0 $data_out
