@@ -147,12 +147,18 @@ $(BUILD)/dpm_beam/routed.def: $(BUILD)/dpm_beam/route.stamp
 	$(call write_def,$(BEAM_RESULTS)/5_2_route.odb,$(BUILD)/dpm_beam/detail_routed.def)
 	$(call write_def,$(BEAM_RESULTS)/5_route.odb,$@)
 
-# Final report and the GDS with the SRAMs merged
+# Final report and the GDS with the SRAMs merged. The GDS leaves without the
+# net names that the stream puts on wires but not on vias: a merge that keeps
+# differently named shapes apart splits each via pad from its wire, and the
+# top's DRC view of the partition, which keeps only its metal near the top's,
+# then found such pads as islands under the minimum area.
 $(BUILD)/dpm_beam/final.def: $(BUILD)/dpm_beam/routed.def
 	rm -f $(BEAM_RESULTS)/6_*
 	$(call PNR_FLOW,dpm_beam) do-finish do-gds
 	$(call write_def,$(BEAM_RESULTS)/6_1_fill.odb,$@)
-	cp $(BEAM_RESULTS)/6_final.gds $(BUILD)/dpm_beam/final.gds
+	$(PYTHON) -c 'import sys, klayout.db as db; options = db.LoadLayoutOptions(); options.properties_enabled = False; \
+	  layout = db.Layout(); layout.read(sys.argv[1], options); layout.write(sys.argv[2])' \
+	  $(BEAM_RESULTS)/6_final.gds $(BUILD)/dpm_beam/final.gds
 
 $(BUILD)/dpm_beam/routed.png: $(BUILD)/dpm_beam/final.def
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_dpm_beam)" DEF_IN=$< IMAGE_OUT=$@ \
@@ -458,6 +464,42 @@ check-flat-timing-%:
 	$(STA) -no_init -exit -threads $(FLAT_THREADS) scripts/checks/flat_timing.tcl > $(FLAT)/$*.log 2>&1; \
 	status=$$?; grep -vE "^(Warning|OpenSTA|License|This |under )" $(FLAT)/$*.log | grep .; \
 	test $$status -eq 0 && grep -q "^PASS" $(FLAT)/$*.log
+
+# Antenna ratios of the top's GDS across the partition edges, on a copy of
+# the kit's antenna deck that credits a diode only from the layer that joins
+# it. The copy is derived at each run and kept under the check's folder. One
+# klayout thread; the run takes over half an hour. ANTENNA_REPORT=FILE reads
+# an existing report instead.
+ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(BUILD)/dpm_top/final.gds
+ANTENNA_TOP ?= dpm_top
+ANTENNA_WORK ?= $(CHECKS)/antenna_strict
+ANTENNA_REPORT ?=
+ANTENNA_TOLERANCE := 220
+.PHONY: check-antenna-strict
+check-antenna-strict:
+	$(PYTHON) scripts/checks/antenna_strict.py --kit-decks $(ANTENNA_KIT_DECKS) --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) \
+	  --work $(ANTENNA_WORK) --threads 1 --tolerance $(ANTENNA_TOLERANCE) $(if $(ANTENNA_REPORT),--report $(ANTENNA_REPORT))
+
+# The same flat timing with the kit's own Liberty of cells and SRAMs, a later
+# revision than the platform's copies that synthesis, layout and sign-off
+# read. Chip integration times the block with these.
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+kit_libs = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+	$(foreach m,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
+FLAT_KIT := $(BUILD)/flat_kit
+.PHONY: check-flat-timing-kit
+check-flat-timing-kit: $(addprefix check-flat-timing-kit-,$(FLAT_RUNS))
+check-flat-timing-kit-%:
+	@mkdir -p $(FLAT_KIT)/$*
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	LIBS="$(call kit_libs,$(word 2,$(subst -, ,$*)))" \
+	NETLIST_BEAM=$(FLAT_OUT_dpm_beam)/layout/final.v NETLIST_TOP=$(FLAT_OUT_dpm_top)/layout/final.v \
+	SPEF_BEAM=$(call flat_spef,dpm_beam,$(word 2,$(subst -, ,$*))) SPEF_TOP=$(call flat_spef,dpm_top,$(word 2,$(subst -, ,$*))) \
+	SDC=constraints/dpm_top/$$mode.sdc $(FLAT_BUDGETS_$(word 1,$(subst -, ,$*))) LABEL="$$mode $$corner, kit Liberty" WORK=$(FLAT_KIT)/$* \
+	$(STA) -no_init -exit -threads $(FLAT_THREADS) scripts/checks/flat_timing.tcl > $(FLAT_KIT)/$*.log 2>&1; \
+	status=$$?; grep -vE "^(Warning|OpenSTA|License|This |under )" $(FLAT_KIT)/$*.log | grep .; \
+	test $$status -eq 0 && grep -q "^PASS" $(FLAT_KIT)/$*.log
 
 # Sign-off: both levels built to GDS, the sign-off command on the partition
 # and then on the top, and the project's own checks. Every part runs, and the

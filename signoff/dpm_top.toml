@@ -90,8 +90,10 @@ to = ["u_apb_reset_sync.stage"]
 modes = ["func"]
 reason = "asserts at once and releases through the APB domain's two-flop synchronizer"
 
-# The kit's extra rules take over an hour on this die and needed more memory
-# than the machine had beside the partition's run; a release leaves them out
-# at this size too.
+# The kit's extra rules take hours on this die, most of it in one latch-up
+# rule on a single core; a release leaves them out at this size too, and a
+# scratch run with them gives their verdict (README). The top is filled with
+# metal, so the density rules run.
 [decks]
 extra_rules = false
+density = true
