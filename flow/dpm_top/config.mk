@@ -50,7 +50,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.t
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 0.1
+# The kit's own Liberty, a later revision than the platform's copies read
+# here, times the moment unit's CORDIC stages 0.47 ns slower and some scan
+# hops 0.13 ns faster at the fast corner, so the repair keeps that much in hand.
+export SETUP_SLACK_MARGIN = 0.5
+export HOLD_SLACK_MARGIN = 0.15
 
 # Clock: own H-tree and balance, then the builder's trees under the group roots
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock/htree.tcl
@@ -61,6 +65,9 @@ export CTS_CLUSTER_SIZE = 8
 export TOP_HOLD_SHARE = 0.25
 export TOP_SETUP_SHARE = 4.5
 export TOP_SETUP_MARGIN = 0.1
+# Flat timing kept 0.242 ns of the 0.25 ns share in scan shift at the fast
+# corner, 0.215 ns with the kit's own Liberty.
+export TOP_HOLD_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/dpm_top/pre_grt.tcl

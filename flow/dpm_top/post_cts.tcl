@@ -19,11 +19,11 @@ set_propagated_clock [all_clocks]
 # and does not lean on the margin that a partition happens to have. At each
 # corner a partition's outputs change the top's hold share ahead of the
 # top's mean clock arrival, and its inputs hold until the hold share after
-# that mean and set up by the top's setup share after it, less a margin for
-# routing. The scan pins are left out: their paths start at the top's ports
+# that mean and set up by the top's setup share after it, each with a margin
+# for routing. The scan pins are left out: their paths start at the top's ports
 # and are held to the port budgets. Sign-off times the partitions' own
 # views, so this lives in the repair session only.
-set top_hold_share $::env(TOP_HOLD_SHARE)
+set top_hold_share [expr {$::env(TOP_HOLD_SHARE) + $::env(TOP_HOLD_MARGIN)}]
 set top_setup_share [expr {$::env(TOP_SETUP_SHARE) - $::env(TOP_SETUP_MARGIN)}]
 set modelled 0
 set unmodelled {}
