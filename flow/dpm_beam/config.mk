@@ -47,7 +47,8 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/dpm_beam/pin_place.tcl
 # Scan
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/dpm_beam/scan_ports.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
+export UNBUFFERED_PORTS = scan_in* scan_out*
 
 # Placement
 # The cells fill only about a fifth of the rows that the SRAMs leave free.

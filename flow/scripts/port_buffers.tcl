@@ -1,0 +1,30 @@
+# Ports left without port buffers
+#
+# The flow puts a buffer on every port, and no later repair touches it or its
+# nets. Where such a buffer sits beside a register far from its pin, the
+# repair can neither split the long net (a partition's scan ports read up to
+# 324 fF against 300 fF) nor pad hold behind it (the top's lane inputs kept
+# 0.03 ns with an ideal edge). The ports named in UNBUFFERED_PORTS lose their
+# buffers, and their nets are repaired like any other.
+set removed {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set matched 0
+    foreach pattern $::env(UNBUFFERED_PORTS) {
+        if {[string match $pattern [$bterm getName]]} {
+            set matched 1
+        }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            lappend removed [$inst getName]
+        }
+    }
+}
+if {[llength $removed]} {
+    remove_buffers {*}$removed
+}
+puts "port buffers removed: [llength $removed]"
