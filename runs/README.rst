@@ -104,6 +104,25 @@ Each run that decided something has a record beside this table.
      - 14 markers in the finished parts (M2.d, M3.d, M5.d); no verdict
      - as ``release-2``
 
+   * - ``beam-corridor-trials``
+     - eleven floorplans of the partition to global route, four of them
+       to sign-off's slack and electrical checks; dropped
+     - -0.95 to +1.22 at global route
+     - not read
+     - +0.10 at global route
+     - tightest area 111% to 144%
+     - not run
+     - as ``release-2``, SRAMs and fences as in the record
+   * - ``beam-corridor``
+     - partition with the corridor floorplan, signed off in the working
+       tree (all but ``record``)
+     - +0.888 (+1.02 at global route)
+     - 0
+     - +0.094
+     - 0; tightest global-route area 114%, 0.9% of the die over 100%
+     - 0 (kit deck without extra rules)
+     - 377,710 um2 of cells
+
 In the ``release`` rows the figures are partition / top.
 
 Records
@@ -119,5 +138,7 @@ Records
   top's DRC in tiles, the Liberty of flat timing, the top's repair against
   partitions at their budgets, and the partition's congestion at global
   route.
+* ``2026-12-26-beam-corridor.rst``: the partition's floorplan redrawn from
+  its data flow, the trials and the result.
 * ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
   Verilator only.
