@@ -81,6 +81,15 @@ export CAP_MARGIN = 25
 export PARTITION_DIODE = sg13g2_antennanp
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Repair on the routed layout: the clock arrival at the lane input registers
+# moved by 0.16 ns against the mean between the tree's estimate and
+# extraction, which took a lane input from +0.149 to -0.014 ns of hold.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export ROUTED_SETUP_MARGIN = 0.5
+export ROUTED_HOLD_MARGIN = 0.1
+export ROUTED_CAP_MARGIN = 10
+export ROUTED_SLEW_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # Finish: filler cells only, since decap cells break Metal1 spacing, then metal fill
