@@ -45,10 +45,6 @@ export SCAN_CHAINS = 4
 export SCAN_CHAIN_END_AVOID = *_sync.stage\[0\]* u_apb_regs.u_slave.* u_apb_regs.u_acknowledge_sync.* \
 	u_apb_regs.u_core_reset_sync.* u_apb_reset_sync.*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
-# Data inputs without port buffers, so that hold repair can pad them
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
-export UNBUFFERED_PORTS = lane_data* lane_tag* lane_valid* mom_ready apb_paddr* apb_psel apb_penable \
-	apb_pwrite apb_pwdata* scan_in* scan_en
 
 # Placement
 export PLACE_DENSITY = 0.60
