@@ -7,7 +7,7 @@ partitions and their 20 SRAMs inside. ``make handoff`` writes its views to
 ``build/handoff/dpm_top`` and the partition's to ``build/handoff/dpm_beam``
 (the partition's are needed only to rebuild or retime the top). What the
 ports do is specified in the interface specification (*QUIVER-DPM
-interface*), and the figures below come from run ``release-2``.
+interface*), and the figures below come from run ``release-4``.
 
 Views
 -----
@@ -64,28 +64,48 @@ wide, over the whole die, which the chip's grid joins from above or at the
 block's edges. No TopMetal2 line of the block is wider than 5 um, so the
 kit's spacing rule for wide TopMetal2 lines does not bind against it.
 
-The block's static IR drop is 0.069% with ideal supplies on its TopMetal2
-pins, and each partition's own is 0.126%, against budgets of 1% and 2% of
-the 3% allowed per rail. Together the two levels drop under 0.2%. The workload run draws 224.5 mW at the
-typical corner, 51.8 mW of it in each partition.
+The block's static IR drop is 0.072% with ideal supplies on its TopMetal2
+pins, and each partition's own is 0.071%, against budgets of 1% and 2% of
+the 3% allowed per rail. Together the two levels drop under 0.15%. The
+workload run draws 219.6 mW at the typical corner, 50.4 mW of it in each
+partition.
 
-The block holds no metal fill. The kit's density rules have not been run on
-it. Its main DRC rules pass without a marker at both levels. The extra
-rules passed on the partition alone; on the top a run of them was stopped
-unfinished and had found 14 minimum-area markers (M2.d, M3.d, M5.d), metal
-islands of about 0.06 um2 at partition pins on the spine-facing edges,
-which are not yet mended.
+The top cell holds the flow's metal fill on every routing layer, 265,000
+shapes on the kit's fill datatype in the cell ``dpm_top_DEF_FILL``, and
+TopMetal2 fill over the partitions too; the partitions themselves hold
+none. The kit's density rules for this fill have no verdict: run on one
+core they had run for over an hour on the first of their ten window rules
+when the release was cut, so the chip's own density run has to cover the block. The
+main DRC rules pass without a marker at both levels. The kit's extra rules
+are left out of both sign-off configurations, as the command's release bar
+allows at this size. On the top of ``release-2`` a scratch run of them gave
+no counted marker in three hours. On the released top five of their six
+parts finished without a marker, among them the part that had found 14
+minimum-area islands before the partition's GDS lost its net names; the
+sixth, a latch-up rule that takes almost three hours on one core, and the
+partition's own run had not finished when this release was cut
+(``runs/2026-12-26-release.rst``).
+
+Antennas across a partition's edge are seen neither by sign-off nor by the
+kit's antenna deck, which credits a diode joined only through a higher
+metal. ``make check-antenna-strict`` runs a stricter copy of the deck on the
+top's GDS: it finds no marker on the released top. The partition's abstract carries, for each pin, the gate
+area of its loads and the diffusion area of its driver on the layer through
+which the partition joins them; only the unused input ``cfg_gates[9]`` has
+neither. A top wire on a lower metal still meets neither until the
+partition's higher metal is made, so the top keeps its diodes beside the
+partition pins and beside the gates that partitions drive.
 
 Clocks and timing
 -----------------
 
 The core clock runs from the ``clk`` pin through the block's H-tree to
-every register. Its insertion delay is 2.48 ns at the slow corner and
-1.09 ns at the fast corner, with 0.26 and 0.14 ns of skew over both levels.
+every register. Its insertion delay is 3.01 ns at the slow corner and
+1.30 ns at the fast corner, with 0.28 and 0.13 ns of skew over both levels.
 Port budgets count from the mean clock arrival at the registers, midway
-between early and late: 2.23 ns at the slow corner and 0.95 ns at the fast
-one, the register nearest it being reached between 2.12 and 2.35 ns, and
-between 0.90 and 0.99 ns. A chip-level clock that reaches ``clk`` at time T
+between early and late: 2.76 ns at the slow corner and 1.17 ns at the fast
+one, the register nearest it being reached between 2.62 and 2.90 ns, and
+between 1.11 and 1.23 ns. A chip-level clock that reaches ``clk`` at time T
 thus sees each port timed from T plus that arrival, and the hand-off SDC has
 it folded into its numbers (*Port budgets*, *From a budget to an SDC line*).
 
@@ -97,16 +117,16 @@ it folded into its numbers (*Port budgets*, *From a budget to an SDC line*).
      - Input or output delay, max / min (ns)
    * - ``lane_data``, ``lane_tag``, ``lane_valid``, ``lane_ready``
      - ``clk``
-     - 6.3 / 0.0
+     - 6.3 / -0.05 at inputs, 0.0 at outputs
    * - ``mom_data``, ``mom_valid``, ``mom_ready``
      - ``clk``
-     - 4.4 / 0.0
+     - 4.4 / -0.05 at inputs, 0.0 at outputs
    * - APB data and control
      - ``apb_clk``
-     - 8.0 / 0.0
+     - 8.0 / -0.05 at inputs, 0.0 at outputs
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
-     - 3.88 / 0.0, idle in ``func``
+     - 3.88 / -0.05 at inputs, 0.0 at outputs, idle in ``func``
 
 ``apb_clk`` is asynchronous to ``clk`` and reaches its registers through the
 clock mux and a small tree of its own. Both
@@ -126,7 +146,7 @@ every input behind an ``sg13g2_buf_4``; the clock pins are behind the
 buffer in both runs, and every output sees 10 fF. It fails on a port that
 misses setup or hold, on a port left without a check that the constraints
 do not explain, and on a file that is missing or does not read. On the
-views of ``release-2`` all eight runs pass (slack in ns):
+views of ``release-4`` all eight runs pass (slack in ns):
 
 .. list-table::
    :header-rows: 1
@@ -137,56 +157,51 @@ views of ``release-2`` all eight runs pass (slack in ns):
      - Hold, inputs
      - Hold, outputs
    * - ``func`` slow, ideal
-     - 0.762 (``scan_en``)
-     - 1.222 (``scan_out[8]``)
-     - 0.102 (``lane_data[93]``)
-     - 0.370 (``mom_data[67]``)
+     - 1.041 (``scan_en``)
+     - 1.216 (``lane_ready[0]``)
+     - 0.233 (``lane_data[145]``)
+     - 0.424 (``mom_data[49]``)
    * - ``func`` slow, buffer
-     - 0.666 (``scan_en``)
-     - 1.222
-     - 0.233 (``lane_data[70]``)
-     - 0.370
+     - 0.993 (``scan_en``)
+     - 1.216 (``lane_ready[0]``)
+     - 0.477 (``apb_paddr[8]``)
+     - 0.424 (``mom_data[49]``)
    * - ``func`` fast, ideal
-     - 2.515 (``lane_data[35]``)
-     - 2.544 (``lane_ready[0]``)
-     - 0.008 (``lane_data[70]``)
-     - 0.115 (``mom_data[88]``)
+     - 2.451 (``lane_tag[38]``)
+     - 2.341 (``lane_ready[0]``)
+     - 0.073 (``lane_data[145]``)
+     - 0.142 (``mom_data[49]``)
    * - ``func`` fast, buffer
-     - 2.412 (``lane_data[54]``)
-     - 2.544
-     - 0.055 (``lane_data[70]``)
-     - 0.115
+     - 2.313 (``lane_tag[28]``)
+     - 2.341 (``lane_ready[0]``)
+     - 0.130 (``apb_paddr[8]``)
+     - 0.142 (``mom_data[49]``)
    * - ``shift`` slow, ideal
-     - 20.136 (``scan_in[14]``)
-     - 19.394 (``scan_out[8]``)
-     - 0.100 (``lane_data[93]``)
-     - 0.350 (``apb_prdata[9]``)
+     - 19.869 (``scan_in[5]``)
+     - 19.565 (``scan_out[9]``)
+     - 0.230 (``lane_data[145]``)
+     - 0.259 (``apb_prdata[22]``)
    * - ``shift`` slow, buffer
-     - 19.809 (``scan_in[5]``)
-     - 19.394
-     - 0.231 (``lane_data[70]``)
-     - 0.350
+     - 19.468 (``scan_in[5]``)
+     - 19.565 (``scan_out[9]``)
+     - 0.422 (``apb_paddr[8]``)
+     - 0.259 (``apb_prdata[22]``)
    * - ``shift`` fast, ideal
-     - 22.231 (``scan_in[9]``)
-     - 21.890 (``scan_out[8]``)
-     - 0.007 (``lane_data[70]``)
-     - 0.116 (``mom_data[88]``)
+     - 22.070 (``scan_in[5]``)
+     - 21.964 (``scan_out[9]``)
+     - 0.053 (``apb_paddr[11]``)
+     - 0.081 (``apb_prdata[22]``)
    * - ``shift`` fast, buffer
-     - 22.098 (``scan_in[5]``)
-     - 21.890
-     - 0.054 (``lane_data[70]``)
-     - 0.116
+     - 21.919 (``scan_in[5]``)
+     - 21.964 (``scan_out[9]``)
+     - 0.105 (``apb_paddr[8]``)
+     - 0.081 (``apb_prdata[22]``)
 
-The least margin is hold at the lane inputs at the fast corner: 0.008 ns
-with an ideal edge and 0.055 ns behind the buffer, so the lane drivers get
-no credit beyond the minimum delay of 0.0 ns. The least setup is at
-``scan_en``, on its way into the partitions, at the slow corner. An earlier reading of
--0.03 ns there came from a session that chose the reference register before
-it had read the parasitics, a register 0.04 ns below the mean; the hand-off
-SDC takes the register nearest the mean on the extracted tree, as sign-off
-does. Timed from the same plain constraints, the block's own netlist and
-parasitics give the least lane holds within 2 ps and every port's hold
-within 15 ps.
+The least margin is hold at the inputs at the fast corner: 0.073 ns at the
+lane inputs with an ideal edge, and 0.053 ns at the APB inputs in scan
+shift. The top's minimum input delays keep 0.05 ns for an ideal edge, so
+a chip-level driver of any strength is covered. The least setup is at
+``scan_en``, on its way into the partitions, at the slow corner.
 
 What the views do not show:
 

@@ -123,6 +123,45 @@ Each run that decided something has a record beside this table.
      - 0 (kit deck without extra rules)
      - 377,710 um2 of cells
 
+   * - ``top-extra-drc-2``
+     - the kit's extra DRC rules on the top of ``release-2``, from a
+       scratch configuration, run to a verdict (3 hours)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 counted; the 14 minimum-area markers of one part lie inside the
+       partition's black box and were not counted
+     - as ``release-2``
+   * - ``release-3``
+     - ``make signoff`` from a clean checkout; partition SIGNOFF PASS, top
+       failed ``electrical`` (39 inputs without a port buffer); stopped
+     - n/a / not read
+     - 0
+     - n/a
+     - 0
+     - not reached at the top
+     - as ``release-4`` but for the top's port buffers
+   * - ``release-4``
+     - ``make signoff`` from a clean checkout; partition SIGNOFF PASS, the
+       top's sign-off held in the density rules; replaced by ``release-5``
+     - +0.888 / not read
+     - 0
+     - +0.094 / not read
+     - 0
+     - partition 0; top main deck finished, density unfinished
+     - same layouts as ``release-5``
+   * - ``release-5``
+     - ``make signoff`` from a clean checkout of 12cd964: SIGNOFF PASS at both
+       levels, flat timing passes; the top's hold-buffer share misses
+       (12.68%)
+     - +0.888 / +0.714
+     - 0
+     - +0.094 / +0.067
+     - 0
+     - 0 at both levels (extra and density rules off)
+     - partition 377,709 um2 of cells; top 558,164 um2, die 13.83 mm2
+
 In the ``release`` rows the figures are partition / top.
 
 Records
@@ -140,5 +179,8 @@ Records
   route.
 * ``2026-12-26-beam-corridor.rst``: the partition's floorplan redrawn from
   its data flow, the trials and the result.
+* ``2026-12-26-release.rst``: closure of the layout's open faults and
+  release 1.0 (runs ``release-3`` to ``release-5`` and the checks beside
+  them).
 * ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
   Verilator only.
