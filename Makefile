@@ -192,7 +192,7 @@ $(BUILD)/dpm_beam/views/dpm_beam.gds: $(BUILD)/dpm_beam/abstract.done ;
 # merged. Layout runs of the top take four threads.
 TOP_RESULTS = $(call results,dpm_top)
 TOP_THREADS := 4
-TOP_ROUTE_FILES := flow/dpm_top/config.mk flow/dpm_top/post_cts.tcl flow/dpm_top/pre_grt.tcl \
+TOP_ROUTE_FILES := flow/dpm_top/config.mk $(wildcard flow/dpm_top/*.tcl) tools/routed_repair.tcl \
 	$(wildcard flow/clock/*.tcl) constraints/dpm_top/func.sdc $(VIEWS_dpm_top)
 BEAM_GDS ?= $(BUILD)/dpm_beam/views/dpm_beam.gds
 

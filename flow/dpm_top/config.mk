@@ -14,10 +14,14 @@ export PARTITION = dpm_beam
 export PARTITION_VIEWS = $(PROJECT_DIR)/build/dpm_beam/views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dpm_beam.lef
 
-# Corners
+# Corners. The top is laid out against the kit's own cell Liberty (revision
+# 0.1.4), as chip integration times it. Its pin capacitances are ranges, so
+# early paths come out faster and late ones slower than with the platform's
+# copies (0.1.3) that sign-off reads: a scan hop behind a clock gate lost
+# 0.073 ns of hold to that alone.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/dpm_beam_slow.lib
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/dpm_beam_fast.lib
+export SLOW_LIB_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/dpm_beam_slow.lib
+export FAST_LIB_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/dpm_beam_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
@@ -45,16 +49,15 @@ export SCAN_CHAINS = 4
 export SCAN_CHAIN_END_AVOID = *_sync.stage\[0\]* u_apb_regs.u_slave.* u_apb_regs.u_acknowledge_sync.* \
 	u_apb_regs.u_core_reset_sync.* u_apb_reset_sync.*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/dpm_top/keep_port_buffers.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# The kit's own Liberty, a later revision than the platform's copies read
-# here, times the moment unit's CORDIC stages 0.47 ns slower and some scan
-# hops 0.13 ns faster at the fast corner, so the repair keeps that much in hand.
-export SETUP_SLACK_MARGIN = 0.5
-export HOLD_SLACK_MARGIN = 0.15
+# Margins for routing and extraction
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
 
 # Clock: own H-tree and balance, then the builder's trees under the group roots
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock/htree.tcl
@@ -65,9 +68,9 @@ export CTS_CLUSTER_SIZE = 8
 export TOP_HOLD_SHARE = 0.25
 export TOP_SETUP_SHARE = 4.5
 export TOP_SETUP_MARGIN = 0.1
-# Flat timing kept 0.242 ns of the 0.25 ns share in scan shift at the fast
-# corner, 0.215 ns with the kit's own Liberty.
-export TOP_HOLD_MARGIN = 0.05
+# The partitions' boundary arcs ask the top's side for its hold share plus
+# this much, the repair's own hold margin included, not added.
+export TOP_HOLD_MARGIN = 0.08
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/dpm_top/pre_grt.tcl
@@ -77,14 +80,18 @@ export CAP_MARGIN = 25
 export PARTITION_DIODE = sg13g2_antennanp
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-# Repair on the routed layout: the clock arrival at the lane input registers
-# moved by 0.16 ns against the mean between the tree's estimate and
-# extraction, which took a lane input from +0.149 to -0.014 ns of hold.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+# Repair on the routed layout, with the partitions at their hold budgets once
+# more: the clock arrival at the lane input registers moved by 0.16 ns
+# against the mean between the tree's estimate and extraction, which took a
+# lane input from +0.149 to -0.014 ns of hold, and a register group that came
+# out 0.1 ns early left a configuration path 0.013 ns short of the top's
+# share. Fill adds up to 18% to a long net's capacitance after this repair.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/dpm_top/post_route.tcl
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTED_SETUP_MARGIN = 0.5
 export ROUTED_HOLD_MARGIN = 0.1
-export ROUTED_CAP_MARGIN = 10
+export TOP_ROUTED_HOLD_MARGIN = 0.02
+export ROUTED_CAP_MARGIN = 25
 export ROUTED_SLEW_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
