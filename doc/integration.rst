@@ -70,13 +70,16 @@ the 3% allowed per rail. Together the two levels drop under 0.15%. The
 workload run draws 219.6 mW at the typical corner, 50.4 mW of it in each
 partition.
 
-The top cell holds the flow's metal fill on every routing layer, 265,000
-shapes on the kit's fill datatype in the cell ``dpm_top_DEF_FILL``, and
-TopMetal2 fill over the partitions too; the partitions themselves hold
-none. The kit's density rules for this fill have no verdict: run on one
-core they had run for over an hour on the first of their ten window rules
-when the release was cut, so the chip's own density run has to cover the block. The
-main DRC rules pass without a marker at both levels. The kit's extra rules
+Neither the top nor the partitions hold fill. The kit's density rules ask
+for at least 35% of Activ and of each metal over the whole die and 25% in
+every window of 800 um, which takes Activ and gate poly fill as well as
+metal, so the chip's own fill has to cover the block, and the chip's density
+run with it. On the top of ``release-5``, which held the flow's metal fill
+over the spine, the density rules found the global densities of Activ and of
+Metal1 to Metal5 under 35%, and Metal1 under 25% in 46 windows (run
+``top-density``). The timing views and parasitics leave fill out. Fill added
+up to 18% to the capacitance of a long net at the top, so the top's repairs
+keep 25% of capacitance in hand. The main DRC rules pass without a marker at both levels. The kit's extra rules
 are left out of both sign-off configurations, as the command's release bar
 allows at this size. On the top of ``release-2`` a scratch run of them gave
 no counted marker in three hours. On the released top five of their six

@@ -92,10 +92,8 @@ reason = "asserts at once and releases through the APB domain's two-flop synchro
 
 # The kit's extra rules take hours on this die, most of it in one latch-up
 # rule on a single core; a release leaves them out at this size too, and a
-# scratch run with them gives their verdict (README). The top is filled with
-# metal, but the kit's density deck runs on one core and spent over 25
-# minutes on its first window rule of ten here, so its verdict also comes
-# from a scratch run (README).
+# scratch run with them gives their verdict (README). The block holds no
+# fill, so the density rules belong to the chip, whose fill covers it.
 [decks]
 extra_rules = false
 density = false

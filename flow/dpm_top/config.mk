@@ -95,9 +95,13 @@ export ROUTED_CAP_MARGIN = 25
 export ROUTED_SLEW_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
-# Finish: filler cells only, since decap cells break Metal1 spacing, then metal fill
+# Finish: filler cells only, since decap cells break Metal1 spacing. No metal
+# fill: the partitions hold none, and the kit's density rules also ask for
+# Activ and gate poly fill over the whole die, which the chip's own fill adds.
+# With the flow's metal fill here, the global densities of Activ and of
+# Metal1 to Metal5 still came out under the kit's 35%.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export USE_FILL = 1
+export USE_FILL = 0
 
 # GDS: the partition's own, with its SRAMs merged in
 export PARTITION_GDS ?= $(PARTITION_VIEWS)/dpm_beam.gds
