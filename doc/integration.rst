@@ -7,7 +7,7 @@ partitions and their 20 SRAMs inside. ``make handoff`` writes its views to
 ``build/handoff/dpm_top`` and the partition's to ``build/handoff/dpm_beam``
 (the partition's are needed only to rebuild or retime the top). What the
 ports do is specified in the interface specification (*QUIVER-DPM
-interface*), and the figures below come from run ``release-4``.
+interface*), and the figures below come from run ``release-7``.
 
 Views
 -----
@@ -36,7 +36,7 @@ Views
    * - ``dpm_top.v``
      - the routed netlist, with the partitions as ``dpm_beam`` instances
    * - ``dpm_top_lvs.v``
-     - the routed netlist for LVS: every cell of the layout, fill and
+     - the routed netlist for LVS: every cell of the layout, filler and
        antenna cells included, with its ``VDD`` and ``VSS`` pins on the
        block's supply nets, which are ports; the partitions are
        ``dpm_beam`` instances, whose own netlist for LVS is
@@ -64,10 +64,10 @@ wide, over the whole die, which the chip's grid joins from above or at the
 block's edges. No TopMetal2 line of the block is wider than 5 um, so the
 kit's spacing rule for wide TopMetal2 lines does not bind against it.
 
-The block's static IR drop is 0.072% with ideal supplies on its TopMetal2
+The block's static IR drop is 0.076% with ideal supplies on its TopMetal2
 pins, and each partition's own is 0.071%, against budgets of 1% and 2% of
 the 3% allowed per rail. Together the two levels drop under 0.15%. The
-workload run draws 219.6 mW at the typical corner, 50.4 mW of it in each
+workload run draws 219.8 mW at the typical corner, 50.4 mW of it in each
 partition.
 
 Neither the top nor the partitions hold fill. The kit's density rules ask
@@ -82,12 +82,8 @@ up to 18% to the capacitance of a long net at the top, so the top's repairs
 keep 25% of capacitance in hand. The main DRC rules pass without a marker at both levels. The kit's extra rules
 are left out of both sign-off configurations, as the command's release bar
 allows at this size. On the top of ``release-2`` a scratch run of them gave
-no counted marker in three hours. On the released top five of their six
-parts finished without a marker, among them the part that had found 14
-minimum-area islands before the partition's GDS lost its net names; the
-sixth, a latch-up rule that takes almost three hours on one core, and the
-partition's own run had not finished when this release was cut
-(``runs/2026-12-26-release.rst``).
+no counted marker in three hours. Runs on the released layouts are listed
+in ``runs/README.rst`` with what they found.
 
 Antennas across a partition's edge are seen neither by sign-off nor by the
 kit's antenna deck, which credits a diode joined only through a higher
@@ -149,7 +145,7 @@ every input behind an ``sg13g2_buf_4``; the clock pins are behind the
 buffer in both runs, and every output sees 10 fF. It fails on a port that
 misses setup or hold, on a port left without a check that the constraints
 do not explain, and on a file that is missing or does not read. On the
-views of ``release-4`` all eight runs pass (slack in ns):
+views of ``release-7`` all eight runs pass (slack in ns):
 
 .. list-table::
    :header-rows: 1
@@ -160,49 +156,48 @@ views of ``release-4`` all eight runs pass (slack in ns):
      - Hold, inputs
      - Hold, outputs
    * - ``func`` slow, ideal
-     - 1.041 (``scan_en``)
-     - 1.216 (``lane_ready[0]``)
-     - 0.233 (``lane_data[145]``)
-     - 0.424 (``mom_data[49]``)
+     - 0.703 (``scan_en``)
+     - 1.375 (``lane_ready[2]``)
+     - 0.066 (``lane_tag[28]``)
+     - 0.262 (``mom_data[82]``)
    * - ``func`` slow, buffer
-     - 0.993 (``scan_en``)
-     - 1.216 (``lane_ready[0]``)
-     - 0.477 (``apb_paddr[8]``)
-     - 0.424 (``mom_data[49]``)
+     - 0.644 (``scan_en``)
+     - 1.375 (``lane_ready[2]``)
+     - 0.442 (``apb_pwdata[5]``)
+     - 0.262 (``mom_data[82]``)
    * - ``func`` fast, ideal
-     - 2.451 (``lane_tag[38]``)
-     - 2.341 (``lane_ready[0]``)
-     - 0.073 (``lane_data[145]``)
-     - 0.142 (``mom_data[49]``)
+     - 2.458 (``lane_tag[31]``)
+     - 2.354 (``lane_ready[2]``)
+     - 0.034 (``lane_data[112]``)
+     - 0.081 (``mom_data[82]``)
    * - ``func`` fast, buffer
-     - 2.313 (``lane_tag[28]``)
-     - 2.341 (``lane_ready[0]``)
-     - 0.130 (``apb_paddr[8]``)
-     - 0.142 (``mom_data[49]``)
+     - 2.254 (``lane_tag[31]``)
+     - 2.354 (``lane_ready[2]``)
+     - 0.117 (``apb_pwdata[5]``)
+     - 0.081 (``mom_data[82]``)
    * - ``shift`` slow, ideal
-     - 19.869 (``scan_in[5]``)
-     - 19.565 (``scan_out[9]``)
-     - 0.230 (``lane_data[145]``)
-     - 0.259 (``apb_prdata[22]``)
+     - 19.816 (``scan_in[5]``)
+     - 19.756 (``scan_out[15]``)
+     - 0.063 (``lane_tag[28]``)
+     - 0.256 (``apb_prdata[12]``)
    * - ``shift`` slow, buffer
-     - 19.468 (``scan_in[5]``)
-     - 19.565 (``scan_out[9]``)
-     - 0.422 (``apb_paddr[8]``)
-     - 0.259 (``apb_prdata[22]``)
+     - 19.384 (``scan_in[5]``)
+     - 19.756 (``scan_out[15]``)
+     - 0.424 (``apb_pwdata[5]``)
+     - 0.256 (``apb_prdata[12]``)
    * - ``shift`` fast, ideal
-     - 22.070 (``scan_in[5]``)
-     - 21.964 (``scan_out[9]``)
-     - 0.053 (``apb_paddr[11]``)
-     - 0.081 (``apb_prdata[22]``)
+     - 22.052 (``scan_in[5]``)
+     - 22.007 (``scan_out[5]``)
+     - 0.033 (``lane_data[112]``)
+     - 0.063 (``apb_prdata[12]``)
    * - ``shift`` fast, buffer
-     - 21.919 (``scan_in[5]``)
-     - 21.964 (``scan_out[9]``)
-     - 0.105 (``apb_paddr[8]``)
-     - 0.081 (``apb_prdata[22]``)
+     - 21.890 (``scan_in[5]``)
+     - 22.007 (``scan_out[5]``)
+     - 0.123 (``apb_pwdata[5]``)
+     - 0.063 (``apb_prdata[12]``)
 
-The least margin is hold at the inputs at the fast corner: 0.073 ns at the
-lane inputs with an ideal edge, and 0.053 ns at the APB inputs in scan
-shift. The top's minimum input delays keep 0.05 ns for an ideal edge, so
+The least margin is hold at the lane inputs at the fast corner with an
+ideal edge: 0.034 ns in functional mode and 0.033 ns in scan shift. The top's minimum input delays keep 0.05 ns for an ideal edge, so
 a chip-level driver of any strength is covered. The least setup is at
 ``scan_en``, on its way into the partitions, at the slow corner.
 

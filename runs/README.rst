@@ -162,6 +162,55 @@ Each run that decided something has a record beside this table.
      - 0 at both levels (extra and density rules off)
      - partition 377,709 um2 of cells; top 558,164 um2, die 13.83 mm2
 
+   * - ``top-hold-trials``
+     - twelve layouts of the top against the released partition, to
+       sign-off's timing and electrical checks and flat timing; h10 taken
+     - +0.396 (h10)
+     - 0
+     - +0.080 (h10)
+     - 0
+     - not run
+     - top hold cells 8.03% to 15.25% of cell area; h10 9.66%
+   * - ``top-density``
+     - the kit's density rules on the top of ``release-5``, from a scratch
+       configuration; stopped after 98 minutes to free memory
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - global Activ and Metal1 to Metal5 density under 35%; Metal1 under
+       25% in 46 windows of 800 um; Metal2 not finished
+     - as ``release-5``
+   * - ``top-extra-drc-3``
+     - the kit's extra rules on the top of ``release-5``; stopped after 116
+       minutes to free memory
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in the eight parts that finished; the latch-up part unfinished
+     - as ``release-5``
+   * - ``release-6``
+     - ``make signoff`` from a clean checkout of 30ec582; partition SIGNOFF
+       PASS, the top's sign-off killed when the machine ran out of memory;
+       replaced by ``release-7``
+     - +0.888 / not read
+     - 0
+     - +0.094 / not read
+     - 0
+     - partition 0
+     - partition as ``release-5``; top as trial h10, with metal fill
+   * - ``release-7``
+     - ``make signoff`` from a clean checkout of 98fc59b: SIGNOFF PASS at
+       both levels, every own check and flat timing pass (release 1.1)
+     - +0.888 / +0.396
+     - 0
+     - +0.094 / +0.080
+     - 0
+     - 0 at both levels (extra rules off; no fill, density rules the
+       chip's)
+     - partition 377,709 um2 of cells; top 548,994 um2, die 13.83 mm2
+
 In the ``release`` rows the figures are partition / top.
 
 Records
@@ -182,5 +231,8 @@ Records
 * ``2026-12-26-release.rst``: closure of the layout's open faults and
   release 1.0 (runs ``release-3`` to ``release-5`` and the checks beside
   them).
+* ``2026-12-26-top-hold-share.rst``: the top's hold-cell share, its
+  causes, twelve trial layouts and release 1.1 (runs ``release-6`` and
+  ``release-7``).
 * ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
   Verilator only.

@@ -17,16 +17,16 @@ dpm_beam,wire_length_um,1.98185e+06
 dpm_top,bench_gate_interval_cycles,2
 dpm_top,bench_last_pulse_gate_interval_cycles,4
 dpm_top,bench_latency_cycles,27
-dpm_top,cell_area_um2,558164
+dpm_top,cell_area_um2,548994
 dpm_top,core_area_um2,1.38348e+07
 dpm_top,die_area_um2,1.38348e+07
 dpm_top,excepted_endpoints,1046
 dpm_top,exceptions,10
-dpm_top,hold_slack_ns,0.066877
+dpm_top,hold_slack_ns,0.079539
 dpm_top,max_delays_ns,9.71
 dpm_top,period_ns,9.71
-dpm_top,power_mw,219.546
-dpm_top,setup_slack_ns,0.71382
+dpm_top,power_mw,219.816
+dpm_top,setup_slack_ns,0.395977
 dpm_top,synth_cells,20232
 dpm_top,timed_endpoints,24450
-dpm_top,wire_length_um,2.97465e+06
+dpm_top,wire_length_um,3.11838e+06
