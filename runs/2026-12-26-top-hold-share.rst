@@ -31,12 +31,13 @@ traced to the register pin that it feeds:
      - 1,001
      - 1,486
 
-The largest part went to the boundary. The repair session times each partition pin
-as if the partition used exactly its own share, and the share there was
-0.25 ns plus a margin of 0.05 ns, with the repair's own hold margin of
-0.15 ns added on top of both: a target of 0.45 ns on the top's side, where
-the budget asks for 0.25. Flat timing read 0.32 to 0.35 ns there. The
-scan hops and other paths inside the top were padded to the 0.15 ns margin.
+The largest part went to the boundary. The repair session times each
+partition pin as if the partition used exactly its own share, and the share
+there was 0.25 ns plus a margin of 0.05 ns, with the repair's own hold
+margin of 0.15 ns added on top of both: a target of 0.45 ns on the top's
+side, where the budget asks for 0.25. Flat timing read 0.32 to 0.35 ns
+there. The scan hops and other paths inside the top were padded to the
+0.15 ns margin.
 
 The margins had been raised for the kit's own Liberty (revision 0.1.4),
 which integration uses. Its timing tables agree with the platform's copy
