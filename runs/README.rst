@@ -190,6 +190,16 @@ Each run that decided something has a record beside this table.
      - n/a
      - 0 in the eight parts that finished; the latch-up part unfinished
      - as ``release-5``
+   * - ``beam-extra-drc``
+     - the kit's extra rules on the partition of ``release-5`` (the same GDS
+       as ``release-7``), from a scratch configuration; stopped by sign-off
+       when the extra part ran past its 180 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in the main, wells and back-end parts; the extra part no verdict
+     - as ``release-5``
    * - ``release-6``
      - ``make signoff`` from a clean checkout of 30ec582; partition SIGNOFF
        PASS, the top's sign-off killed when the machine ran out of memory;
