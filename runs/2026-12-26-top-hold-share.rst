@@ -233,7 +233,7 @@ h5 and h6 differ only in a margin at the tree stage. The seven trials whose
 logs were kept split cleanly, though: the routed repair stayed small in
 every run where it judged the wiring crowded and kept each round's changes
 few and local (h4, h6, h10, h12), and ran away in every run where it did
-not (h7, h9, h11). The released layout
+not (h8, h9, h11). The released layout
 is reproducible, but a small change to the top's flow can push the share
 over 10% through this step, so ``make check-hold-share`` has to be read
 after every change. The share itself keeps 0.34 points below the limit.
