@@ -82,8 +82,11 @@ up to 18% to the capacitance of a long net at the top, so the top's repairs
 keep 25% of capacitance in hand. The main DRC rules pass without a marker at both levels. The kit's extra rules
 are left out of both sign-off configurations, as the command's release bar
 allows at this size. On the top of ``release-2`` a scratch run of them gave
-no counted marker in three hours. Runs on the released layouts are listed
-in ``runs/README.rst`` with what they found.
+no counted marker in three hours. On the released layouts, every part of
+the top's run but one latch-up rule, and the main, wells and back-end parts
+of the partition's, found no marker; those two parts had not finished after
+two to three hours on one core, so neither level has an extra-rule verdict
+(``runs/README.rst``).
 
 Antennas across a partition's edge are seen neither by sign-off nor by the
 kit's antenna deck, which credits a diode joined only through a higher

@@ -220,6 +220,26 @@ Each run that decided something has a record beside this table.
      - 0 at both levels (extra rules off; no fill, density rules the
        chip's)
      - partition 377,709 um2 of cells; top 548,994 um2, die 13.83 mm2
+   * - ``top-extra-drc-4``
+     - the kit's extra rules on the top of ``release-7``, from a scratch
+       configuration; no verdict when the work was landed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in eight of nine parts; the latch-up part still running after
+       three hours on one core
+     - as ``release-7``
+   * - ``beam-extra-drc-2``
+     - the same on the partition of ``release-7``, with more time allowed;
+       no verdict when the work was landed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in the main, wells and back-end parts; the extra part still
+       running after two hours
+     - as ``release-7``
 
 In the ``release`` rows the figures are partition / top.
 
