@@ -63,7 +63,7 @@ endef
 results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 flow_files = $(wildcard flow/$(1)/*) $(filter-out $(LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl)) constraints/$(1)/func.sdc tools/tools.mk $(VIEWS_$(1))
 # Scripts of the stages after placement, which rerun only those stages
-LATE_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/post_grt.tcl flow/scripts/write_abstract.tcl flow/scripts/write_sdc.tcl
+LATE_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl flow/scripts/write_abstract.tcl flow/scripts/write_sdc.tcl
 VIEWS_dpm_top = $(foreach view,dpm_beam.lef dpm_beam_slow.lib dpm_beam_fast.lib,$(BUILD)/dpm_beam/views/$(view))
 
 # Synthesis
@@ -115,7 +115,7 @@ $(BUILD)/%/placed.png: $(BUILD)/%/placed.def
 # change, or when an earlier stage has removed its database.
 BEAM_RESULTS = $(call results,dpm_beam)
 BEAM_CTS_FILES := flow/dpm_beam/config.mk flow/scripts/post_cts.tcl constraints/dpm_beam/func.sdc tools/tools.mk
-BEAM_GRT_FILES := flow/dpm_beam/config.mk flow/scripts/post_grt.tcl
+BEAM_GRT_FILES := flow/dpm_beam/config.mk flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl
 BEAM_ROUTE_FILES := flow/dpm_beam/config.mk tools/routed_repair.tcl
 
 $(BUILD)/dpm_beam/cts.stamp: $(BUILD)/dpm_beam/placed.def FORCE
@@ -174,7 +174,7 @@ dpm_beam-views: $(BUILD)/dpm_beam/abstract.done ;
 # keeps its own clock-to-output
 VIEW_CORNERS := slow typ fast
 $(BUILD)/dpm_beam/abstract.stamp: $(BUILD)/dpm_beam/final.def FORCE
-	$(call stamp,$@,$(BEAM_RESULTS)/6_1_fill.odb $(BUILD)/dpm_beam/final.gds flow/scripts/write_abstract.tcl constraints/dpm_beam/func.sdc,$(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner))))
+	$(call stamp,$@,$(BEAM_RESULTS)/6_1_fill.odb $(BUILD)/dpm_beam/final.gds flow/scripts/write_abstract.tcl flow/scripts/set_rc.tcl constraints/dpm_beam/func.sdc,$(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner))))
 
 $(BUILD)/dpm_beam/abstract.done: $(BUILD)/dpm_beam/abstract.stamp
 	mkdir -p $(BUILD)/dpm_beam/views
@@ -192,7 +192,7 @@ $(BUILD)/dpm_beam/views/dpm_beam.gds: $(BUILD)/dpm_beam/abstract.done ;
 # merged. Layout runs of the top take four threads.
 TOP_RESULTS = $(call results,dpm_top)
 TOP_THREADS := 4
-TOP_ROUTE_FILES := flow/dpm_top/config.mk $(wildcard flow/dpm_top/*.tcl) tools/routed_repair.tcl \
+TOP_ROUTE_FILES := flow/dpm_top/config.mk $(wildcard flow/dpm_top/*.tcl) flow/scripts/pre_grt.tcl tools/routed_repair.tcl \
 	$(wildcard flow/clock/*.tcl) constraints/dpm_top/func.sdc $(VIEWS_dpm_top)
 BEAM_GDS ?= $(BUILD)/dpm_beam/views/dpm_beam.gds
 
@@ -445,8 +445,8 @@ FLAT_OUT_dpm_top ?= $(BUILD)/signoff/dpm_top
 FLAT_OUT_dpm_beam ?= $(BUILD)/signoff/dpm_beam
 FLAT_THREADS := 1
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
-FLAT_BUDGETS_func := BUDGET_OUTSIDE=4.5 BUDGET_INSIDE=4.4 BUDGET_HOLD=0.25
-FLAT_BUDGETS_shift := BUDGET_OUTSIDE=16.0 BUDGET_INSIDE=23.71 BUDGET_HOLD=0.25
+FLAT_BUDGETS_func := BUDGET_OUTSIDE=4.5 BUDGET_INSIDE=4.4 BUDGET_HOLD_SEND=0.10 BUDGET_HOLD_RECEIVE=0.0
+FLAT_BUDGETS_shift := BUDGET_OUTSIDE=16.0 BUDGET_INSIDE=23.71 BUDGET_HOLD_SEND=0.10 BUDGET_HOLD_RECEIVE=0.0
 # The same Liberty as the flow and the sign-off runs read. The kit's own
 # copies are a later revision and time the partition's slowest SRAM path
 # about 0.24 ns slower.

@@ -28,8 +28,12 @@ set outside 4.5
 set inside 4.4
 set reserve [expr {$period - $setup_uncertainty - $outside - $inside}]
 set port_max [expr {$outside + $reserve}]
-set hold_share 0.25
-set port_min [expr {-$hold_share}]
+
+# Hold at the ports, against the same mean arrival: an input may change from
+# that arrival on, and an output changes no earlier than 0.1 ns after it,
+# which covers the derate of the clock paths that the levels do not share.
+set input_min 0.0
+set output_min -0.10
 
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
@@ -37,32 +41,32 @@ set reference [at_mean_arrival clk]
 # Lane from the distributor
 set lane_in [get_ports {in_data[*] in_tag[*] in_valid}]
 set_input_delay {*}$reference -max $port_max $lane_in
-set_input_delay {*}$reference -min $port_min $lane_in
+set_input_delay {*}$reference -min $input_min $lane_in
 set_output_delay {*}$reference -max $port_max [get_ports in_ready]
-set_output_delay {*}$reference -min $port_min [get_ports in_ready]
+set_output_delay {*}$reference -min $output_min [get_ports in_ready]
 
 # Readout to the arbiter
 set readout_out [get_ports {rd_data[*] rd_gate[*] rd_beat rd_pulses[*] rd_valid}]
 set_input_delay {*}$reference -max $port_max [get_ports rd_ready]
-set_input_delay {*}$reference -min $port_min [get_ports rd_ready]
+set_input_delay {*}$reference -min $input_min [get_ports rd_ready]
 set_output_delay {*}$reference -max $port_max $readout_out
-set_output_delay {*}$reference -min $port_min $readout_out
+set_output_delay {*}$reference -min $output_min $readout_out
 
 # Configuration and status
 set config_in [get_ports {cfg_enable cfg_pulses[*] cfg_gates[*]}]
 set status_out [get_ports {st_tag_error st_active}]
 set_input_delay {*}$reference -max $port_max $config_in
-set_input_delay {*}$reference -min $port_min $config_in
+set_input_delay {*}$reference -min $input_min $config_in
 set_output_delay {*}$reference -max $port_max $status_out
-set_output_delay {*}$reference -min $port_min $status_out
+set_output_delay {*}$reference -min $output_min $status_out
 
 # Synchronized reset
 set_input_delay {*}$reference -max $port_max [get_ports rst_n]
-set_input_delay {*}$reference -min $port_min [get_ports rst_n]
+set_input_delay {*}$reference -min $input_min [get_ports rst_n]
 
 # Scan
 set scan_in [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$reference -max $port_max $scan_in
-set_input_delay {*}$reference -min $port_min $scan_in
+set_input_delay {*}$reference -min $input_min $scan_in
 set_output_delay {*}$reference -max $port_max [get_ports {scan_out[*]}]
-set_output_delay {*}$reference -min $port_min [get_ports {scan_out[*]}]
+set_output_delay {*}$reference -min $output_min [get_ports {scan_out[*]}]

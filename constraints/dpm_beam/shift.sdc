@@ -32,22 +32,22 @@ set_max_capacitance 0.064 [get_pins {*u_macro/A_DOUT[*]}]
 # Port budgets
 set share 0.4
 set port_max [expr {$share * $period}]
-set hold_share 0.25
-set port_min [expr {-$hold_share}]
+set input_min 0.0
+set output_min -0.10
 
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
 
 # Scan chains
 set_input_delay {*}$reference -max $port_max [get_ports {scan_in[*]}]
-set_input_delay {*}$reference -min $port_min [get_ports {scan_in[*]}]
+set_input_delay {*}$reference -min $input_min [get_ports {scan_in[*]}]
 set_output_delay {*}$reference -max $port_max [get_ports {scan_out[*]}]
-set_output_delay {*}$reference -min $port_min [get_ports {scan_out[*]}]
+set_output_delay {*}$reference -min $output_min [get_ports {scan_out[*]}]
 
 # Functional ports, quiet during shift
 set data_in [get_ports {in_data[*] in_tag[*] in_valid rd_ready cfg_enable cfg_pulses[*] cfg_gates[*]}]
 set data_out [get_ports {in_ready rd_data[*] rd_gate[*] rd_beat rd_pulses[*] rd_valid st_tag_error st_active}]
 set_input_delay {*}$reference -max $port_max $data_in
-set_input_delay {*}$reference -min $port_min $data_in
+set_input_delay {*}$reference -min $input_min $data_in
 set_output_delay {*}$reference -max $port_max $data_out
-set_output_delay {*}$reference -min $port_min $data_out
+set_output_delay {*}$reference -min $output_min $data_out

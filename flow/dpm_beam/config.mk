@@ -15,6 +15,9 @@ export SRAM_HISTORY = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_SUM) $(SRAM_HISTORY),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_SUM) $(SRAM_HISTORY),$(PLATFORM_DIR)/gds/$(m).gds)
 
+# Parasitics: the platform's wire values, the technology LEF's via values
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
+
 # Corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -57,8 +60,12 @@ export UNBUFFERED_PORTS = scan_in* scan_out*
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Hold into the SRAMs needs a margin of its own on this kit.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is padded once, after the tree, with a margin that covers what
+# routing and extraction change (0.09 ns at the first percentile of the
+# partition's ends); global routing mends only what falls below zero, and the
+# routed repair what falls below the margin that sign-off's extraction needs.
+export HOLD_SLACK_MARGIN = 0.12
+export GRT_HOLD_SLACK_MARGIN = 0.0
 
 # Clock tree
 # Fanout of 8 at most at every level, the kit's limit on clock nets too.
@@ -70,6 +77,7 @@ export TIMING_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_grt.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/dpm_beam/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
@@ -78,7 +86,7 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 # keeps that much setup slack in hand.
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTED_SETUP_MARGIN = 0.35
-export ROUTED_HOLD_MARGIN = 0.1
+export ROUTED_HOLD_MARGIN = 0.08
 export ROUTED_CAP_MARGIN = 10
 export ROUTED_SLEW_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

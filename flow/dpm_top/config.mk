@@ -14,6 +14,9 @@ export PARTITION = dpm_beam
 export PARTITION_VIEWS = $(PROJECT_DIR)/build/dpm_beam/views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dpm_beam.lef
 
+# Parasitics: the platform's wire values, the technology LEF's via values
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
+
 # Corners. The top is laid out against the kit's own cell Liberty (revision
 # 0.1.4), as chip integration times it. Its pin capacitances are ranges, so
 # early paths come out faster and late ones slower than with the platform's
@@ -55,9 +58,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/dpm_top/keep_port_buffers.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Margins for routing and extraction
+# Margins for routing and extraction. Hold is padded once, after the tree,
+# with a margin that covers what routing and extraction change; global
+# routing mends only what falls below zero, and the routed repair what falls
+# below the margin that sign-off's extraction needs.
 export SETUP_SLACK_MARGIN = 0.2
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.12
+export GRT_HOLD_SLACK_MARGIN = 0.0
 
 # Clock: own H-tree and balance, then the builder's trees under the group roots
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock/htree.tcl
@@ -65,12 +72,14 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/dpm_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(PROJECT_DIR)/constraints/dpm_top/func.sdc
 export CTS_CLUSTER_SIZE = 8
-export TOP_HOLD_SHARE = 0.25
 export TOP_SETUP_SHARE = 4.5
 export TOP_SETUP_MARGIN = 0.1
-# The partitions' boundary arcs ask the top's side for its hold share plus
-# this much, the repair's own hold margin included, not added.
-export TOP_HOLD_MARGIN = 0.08
+# Boundary contract, from each partition's mean clock arrival: its outputs
+# change no earlier than this, and the top holds its inputs until this. The
+# partition's own constraints guarantee 0.1 ns more on its outputs and
+# assume no more on its inputs (flow/budgets.rst).
+export PARTITION_OUTPUT_CHANGE = 0.0
+export PARTITION_INPUT_HOLD = 0.10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/dpm_top/pre_grt.tcl
@@ -89,8 +98,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/dpm_top/post_route.tcl
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTED_SETUP_MARGIN = 0.5
-export ROUTED_HOLD_MARGIN = 0.1
-export TOP_ROUTED_HOLD_MARGIN = 0.02
+export ROUTED_HOLD_MARGIN = 0.08
 export ROUTED_CAP_MARGIN = 25
 export ROUTED_SLEW_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

@@ -1,15 +1,15 @@
 # Partitions at their budgets
-# Each partition is timed here as if it used exactly its own share of every
-# boundary path, so that the repair pads the top's share on the top's side
-# and does not lean on the margin that a partition happens to have. At each
-# corner a partition's outputs change the hold share ahead of the top's mean
-# clock arrival, and its inputs hold until the hold share after that mean and
-# set up by the setup share after it. The scan pins are left out: their paths
-# start at the top's ports and are held to the port budgets. Sign-off times
-# the partitions' own views, so this lives in the repair sessions only. The
-# setup allowance is the period less uncertainty and the top's setup share;
-# without one, the views' setup arcs stay.
-proc partitions_at_budgets {hold_share setup_allowance} {
+# Each partition is timed here by the boundary contract alone, so that the
+# repair pads the top's side of every boundary path and does not lean on the
+# margin that a partition happens to have. The contract counts from the
+# partition's own mean clock arrival, which is the tap's arrival plus the
+# insertion delay of the partition's timing view: its outputs change no
+# earlier than the output figure after that arrival, and its inputs must
+# hold until the input figure after it. Inputs also set up by the setup
+# allowance after the top's mean clock arrival. The scan pins keep their
+# views' arcs, since their paths start at the top's ports. Sign-off times the
+# partitions' own views, so the contract lives in the repair sessions only.
+proc partitions_at_budgets {output_change input_hold setup_allowance} {
     set modelled 0
     set unmodelled {}
     foreach scene [sta::scenes] {
@@ -18,16 +18,18 @@ proc partitions_at_budgets {hold_share setup_allowance} {
         foreach {partition tap iterm} $::htree_taps {
             set clock_pin [get_pins [iterm_name $iterm]]
             set tap_time [clock_arrival [iterm_name $iterm] $corner]
+            lassign [partition_insertion $corner [clock_slew [iterm_name $iterm] $corner]] inside_min inside_max
+            set inside [expr {($inside_min + $inside_max) / 2}]
             set cell [get_cells [[$iterm getInst] getName]]
             set outputs [get_pins -of_objects $cell -filter "direction == output"]
             set outputs [lsearch -all -inline -not -glob [lmap pin $outputs {get_full_name $pin}] */scan_out*]
             set_assigned_delay -cell -min -scene $corner -from $clock_pin -to [get_pins $outputs] \
-                [expr {$top_mean - $hold_share - $tap_time}]
+                [expr {$inside + $output_change}]
             foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
                 if {$pin eq $clock_pin || [string match */scan_* [get_full_name $pin]]} {
                     continue
                 }
-                set hold_check [expr {$top_mean + $hold_share - $tap_time}]
+                set hold_check [expr {$inside + $input_hold}]
                 if {[catch {set_assigned_check -hold -scene $corner -from $clock_pin -to $pin $hold_check}]
                     && [catch {set_assigned_check -removal -scene $corner -from $clock_pin -to $pin $hold_check}]} {
                     lappend unmodelled [get_full_name $pin]
@@ -43,6 +45,8 @@ proc partitions_at_budgets {hold_share setup_allowance} {
                 }
                 incr modelled
             }
+            puts [format "%s at %s: tap %.3f ns, partition mean %.3f ns, top mean %.3f ns" \
+                $partition $corner $tap_time [expr {$tap_time + $inside}] $top_mean]
         }
     }
     puts "partitions at their budgets: $modelled input checks, unmodelled: [lsort -unique $unmodelled]"

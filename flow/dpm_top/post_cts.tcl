@@ -13,11 +13,9 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# Partitions at their budgets. The repair adds its own hold margin to every
-# check, so the budget arcs take it off again: the top's side is padded to
-# its share and the margin for routing, not to both margins.
+# Partitions at their budgets
 source $::env(PROJECT_DIR)/flow/dpm_top/partition_budgets.tcl
-partitions_at_budgets [expr {$::env(TOP_HOLD_SHARE) + $::env(TOP_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] \
+partitions_at_budgets $::env(PARTITION_OUTPUT_CHANGE) $::env(PARTITION_INPUT_HOLD) \
     [expr {$period - $setup_uncertainty - $::env(TOP_SETUP_SHARE) + $::env(TOP_SETUP_MARGIN)}]
 
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # After detailed routing: the partitions at their hold budgets once more,
 # then the routed repair. The tree's final arrivals can leave a boundary path
-# short of the top's share, which the routed repair would not see against
-# the partitions' own views.
+# short of the contract, which the routed repair would not see against the
+# partitions' own views.
 source $::env(PROJECT_DIR)/flow/clock/balance.tcl
 source $::env(PROJECT_DIR)/flow/dpm_top/partition_budgets.tcl
 
@@ -20,6 +20,6 @@ foreach inst [$block getInsts] {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-partitions_at_budgets [expr {$::env(TOP_HOLD_SHARE) + $::env(TOP_ROUTED_HOLD_MARGIN) - $::env(ROUTED_HOLD_MARGIN)}] ""
+partitions_at_budgets $::env(PARTITION_OUTPUT_CHANGE) $::env(PARTITION_INPUT_HOLD) ""
 
 source $::env(PROJECT_DIR)/tools/routed_repair.tcl

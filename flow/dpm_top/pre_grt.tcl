@@ -59,3 +59,6 @@ if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
 # without it detailed routing still closes clean.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Hold margin of this stage
+source $::env(PROJECT_DIR)/flow/scripts/pre_grt.tcl

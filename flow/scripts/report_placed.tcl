@@ -4,7 +4,7 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(DB_IN)
 read_sdc $::env(SDC_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 file mkdir $::env(REPORT_DIR)
 
 # Setup and hold with placement parasitics

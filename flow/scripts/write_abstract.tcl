@@ -20,7 +20,7 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics of the routed partition
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).spef

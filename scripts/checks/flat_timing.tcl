@@ -17,7 +17,7 @@ set partitions {u_beam0 u_beam1 u_beam2 u_beam3}
 set label [expr {[info exists ::env(LABEL)] ? $::env(LABEL) : "(unnamed)"}]
 
 # Inputs, each of which must exist
-foreach name {LIBS NETLIST_BEAM NETLIST_TOP SPEF_BEAM SPEF_TOP SDC BUDGET_OUTSIDE BUDGET_INSIDE BUDGET_HOLD WORK} {
+foreach name {LIBS NETLIST_BEAM NETLIST_TOP SPEF_BEAM SPEF_TOP SDC BUDGET_OUTSIDE BUDGET_INSIDE BUDGET_HOLD_SEND BUDGET_HOLD_RECEIVE WORK} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name not given"
         finish
@@ -459,11 +459,14 @@ foreach direction {in out} {
             fail [format "%s slack %.3f ns from the %s into the %s" $check $slack $launch $capture]
         }
 
-        # Share of each side: the launch side from its own level's mean clock
-        # arrival to the edge, the capture side the rest of the path's slack
-        # against its own level's mean arrival. For setup the two and the
-        # offset of the means add up to the period less the uncertainty; for
-        # hold they are the margins above the hold requirement.
+        # Share of each side. For setup, the launch side from its own level's
+        # mean clock arrival to the edge and the capture side the rest of the
+        # path against its own level's mean, which with the offset of the means
+        # add up to the period less the uncertainty. For hold, both count from
+        # the partition's mean arrival, as the boundary contract does: the
+        # sender's part is how late after it the edge changes, the receiver's
+        # the hold slack that it would keep for a change right at it, and the
+        # two add up to the path's slack.
         set most_launch ""
         set most_capture ""
         set unparsed 0
@@ -474,13 +477,14 @@ foreach direction {in out} {
                 incr unparsed
                 continue
             }
-            set launch_part [expr {$edge - $mean($launch)}]
             if {$check eq "setup"} {
+                set launch_part [expr {$edge - $mean($launch)}]
                 set capture_part [expr {$period - $setup_uncertainty - $slack - $edge + $mean($capture)}]
                 set launch_key $launch_part
                 set capture_key $capture_part
             } else {
-                set capture_part [expr {$slack + $hold_uncertainty - $edge + $mean($capture)}]
+                set launch_part [expr {$edge - $mean(partition)}]
+                set capture_part [expr {$slack - $edge + $mean(partition)}]
                 set launch_key [expr {-$launch_part}]
                 set capture_key [expr {-$capture_part}]
             }
@@ -497,7 +501,7 @@ foreach direction {in out} {
         if {$most_launch eq ""} {
             continue
         }
-        foreach {side most} [list $launch $most_launch $capture $most_capture] {
+        foreach {side most role} [list $launch $most_launch send $capture $most_capture receive] {
             set budget [expr {$side eq "top" ? $::env(BUDGET_OUTSIDE) : $::env(BUDGET_INSIDE)}]
             set figure [lindex $most 1]
             if {$check eq "setup"} {
@@ -508,11 +512,12 @@ foreach direction {in out} {
                     fail [format "%s budget of the %s side over by %.3f ns" $check $side [expr {$figure - $budget}]]
                 }
             } else {
-                set verdict [expr {$figure >= $::env(BUDGET_HOLD) ? "within" : "SHORT"}]
-                puts [format "  %s budget, %s side: %.3f ns, at least %.2f (%s), %s" $check $side $figure $::env(BUDGET_HOLD) $verdict \
-                    [describe [lindex $most 2]]]
+                set least [expr {$role eq "send" ? $::env(BUDGET_HOLD_SEND) : $::env(BUDGET_HOLD_RECEIVE)}]
+                set verdict [expr {$figure >= $least ? "within" : "SHORT"}]
+                puts [format "  %s budget, %s side (%s): %.3f ns, at least %.2f (%s), %s" $check $side $role $figure $least \
+                    $verdict [describe [lindex $most 2]]]
                 if {$verdict ne "within"} {
-                    fail [format "%s budget of the %s side short by %.3f ns" $check $side [expr {$::env(BUDGET_HOLD) - $figure}]]
+                    fail [format "%s budget of the %s side short by %.3f ns" $check $side [expr {$least - $figure}]]
                 }
             }
         }
