@@ -323,8 +323,9 @@ Test
 
 Full scan, with chains kept inside one level: four chains in each partition
 and four for the top's own registers. The scan ports are declared in the RTL
-with outputs tied low, and the layout stitches them by location after a first
-global placement. No chain ends on a synchronizer's first stage. The scan
+with outputs tied low, and the layout stitches them after a first global
+placement, keeping the flops of each clock gate together and ordering them by
+location. No chain ends on a synchronizer's first stage. The scan
 shift simulation (``make check-scan``) shifts a random pattern through all
 20 chains of the placed top, partitions included, with both resets held
 inactive.

@@ -1,4 +1,4 @@
-# Scan chains stitched by location after the first global placement
+# Scan chains stitched by clock gate and location after the first global placement
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set avoid_end [expr {[info exists ::env(SCAN_CHAIN_END_AVOID)] ? $::env(SCAN_CHAIN_END_AVOID) : {}}]
@@ -23,12 +23,13 @@ proc chain_end_allowed {inst avoid_end} {
 }
 
 # The port or clock mux that a flop's clock comes from, through buffers,
-# inverters and clock gates
-proc clock_source {inst} {
+# inverters and clock gates, and the clock gate nearest the flop
+proc clock_origin {inst} {
+    set gate ungated
     set net [[$inst findITerm CLK] getNet]
     for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] $gate]
         }
         set driver {}
         foreach iterm [$net getITerms] {
@@ -42,42 +43,79 @@ proc clock_source {inst} {
         set clock_pin [$driver findITerm CLK]
         set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {$clock_pin ne "NULL"} {
+            if {$gate eq "ungated"} {
+                set gate [$driver getName]
+            }
             set net [$clock_pin getNet]
         } elseif {[llength $inputs] == 1} {
             set net [[lindex $inputs 0] getNet]
         } else {
-            return [$driver getName]
+            return [list [$driver getName] $gate]
         }
     }
-    return {}
+    return [list {} $gate]
+}
+
+# Stripe and position along it, in serpentine order
+proc serpentine {x y stripe} {
+    set row [expr {int($y / $stripe)}]
+    list $row [expr {$row % 2 ? -int($x) : int($x)}]
 }
 
 # Flops grouped by clock source, so that a shift crosses between the core
-# and the APB domain in one place only, then in serpentine order over
-# stripes four rows tall
-set stripe [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set flops {}
+# and the APB domain in one place only, and within a source by the clock gate
+# that drives them. A hop between two gated branches picks up their skew and
+# then needs hold cells, so each group stays together in a chain.
+set groups {}
 set domains {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         continue
     }
-    set source [clock_source $inst]
-    dict incr domains $source
-    lassign [$inst getLocation] x y
-    set row [expr {int($y / $stripe)}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $source $row $key $inst]
+    set group [clock_origin $inst]
+    dict incr domains [lindex $group 0]
+    dict lappend groups $group [list {*}[$inst getLocation] $inst]
 }
 set rank {}
 foreach {source size} [lsort -stride 2 -index 1 -integer -decreasing $domains] {
     dict set rank $source [dict size $rank]
     puts "scan domain $source: $size flops"
 }
-set flops [lmap entry $flops {lreplace $entry 0 0 [dict get $rank [lindex $entry 0]]}]
-set flops [lsort -integer -index 2 $flops]
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+
+# Groups in serpentine order of their centroids, over stripes four rows tall
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set order {}
+dict for {group members} $groups {
+    set center_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    lappend order [list [dict get $rank [lindex $group 0]] {*}[serpentine $center_x $center_y [expr {4 * $row_height}]] $group]
+}
+set order [lsort -integer -index 2 $order]
+set order [lsort -integer -index 1 $order]
+set order [lsort -integer -index 0 $order]
+puts "scan groups: [llength $order] by clock source and clock gate"
+
+# Flops in serpentine order within their group. A group's flops lie among
+# those of other groups, so its stripes are widened to sqrt(2 A / N) of its
+# bounding box, at least four rows. With four-row stripes the sparse readout
+# groups took 1.6 times the chain wire.
+set flops {}
+set group_of {}
+foreach entry $order {
+    set group [lindex $entry 3]
+    set members [dict get $groups $group]
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set stripe [expr {$row_height * max(4, round(sqrt(2.0 * $area / [llength $members]) / $row_height))}]
+    set keyed [lmap member $members {list {*}[serpentine {*}[lrange $member 0 1] $stripe] [lindex $member 2]}]
+    set keyed [lsort -integer -index 1 $keyed]
+    foreach member [lsort -integer -index 0 $keyed] {
+        set inst [lindex $member 2]
+        lappend flops $inst
+        dict set group_of $inst $group
+    }
+}
 set count [llength $flops]
 if {$count < $chains} {
     utl::error FLW 911 "only $count scan flops for $chains chains"
@@ -85,9 +123,11 @@ if {$count < $chains} {
 
 # Equal shares, one chain a share
 set start 0
+set hops 0
+set crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set end [expr {($chain + 1) * $count / $chains}]
-    set members [lmap entry [lrange $flops $start [expr {$end - 1}]] {lindex $entry 3}]
+    set members [lrange $flops $start [expr {$end - 1}]]
     set start $end
 
     # A chain may not end on a synchronizer's first stage, nor on a flop that
@@ -105,7 +145,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [odb::dbNet_create $block "scan_in_$chain"]
         $input connect $previous
     }
+    set group {}
     foreach inst $members {
+        if {$group ne {}} {
+            incr hops
+            if {$group ne [dict get $group_of $inst]} {
+                incr crossings
+            }
+        }
+        set group [dict get $group_of $inst]
         set data [$inst findITerm SCD]
         if {[$data getNet] ne "NULL"} {
             $data disconnect
@@ -138,3 +186,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $output connect $previous
     puts "scan chain $chain: [llength $members] flops, ends at [[lindex $members end] getName]"
 }
+puts "scan chain hops across clock-gate groups: $crossings of $hops"
