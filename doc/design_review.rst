@@ -213,9 +213,11 @@ then changed as below and routed (run ``beam-corridor``).
      - S1 moves to the core's east edge too, and the FIFO's fence takes in
        the pocket between S0 and S1 (13% of its rows used). The check now
        measures every space beside an SRAM row and calls one of 40 um or
-       more plain when under 5% of its rows hold cells. The corridor holds
+       more plain when under 5% of its rows hold cells. The corridor held
        about 6%, since the wires that cross the upper row take most of its
-       tracks. This is listed as a weakness in the README.
+       tracks, and fell to 3% once the scan chains were stitched by clock
+       gate. The products' sample operand registers are now held in the
+       corridor, where that operand crosses (about 11% of its rows).
      - ``make check-floorplan`` in CI
    * - F4
      - S3 overhung the core by 0.10 um, because place_macro rounds its

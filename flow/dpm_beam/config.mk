@@ -52,6 +52,7 @@ export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
 export UNBUFFERED_PORTS = scan_in* scan_out*
+export PORT_BUFFER_CELL = sg13g2_buf_2
 
 # Placement
 # The cells fill only about a fifth of the rows that the SRAMs leave free.
@@ -61,11 +62,11 @@ export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Hold is padded once, after the tree, with a margin that covers what
-# routing and extraction change (0.09 ns at the first percentile of the
-# partition's ends); global routing mends only what falls below zero, and the
-# routed repair what falls below the margin that sign-off's extraction needs.
-export HOLD_SLACK_MARGIN = 0.12
-export GRT_HOLD_SLACK_MARGIN = 0.0
+# routing takes from most ends; global routing mends only what falls below
+# zero, and the routed repair what falls below the margin that sign-off's
+# extraction needs (flow/budgets.rst).
+export HOLD_SLACK_MARGIN = 0.10
+export GRT_HOLD_SLACK_MARGIN = -0.001
 
 # Clock tree
 # Fanout of 8 at most at every level, the kit's limit on clock nets too.

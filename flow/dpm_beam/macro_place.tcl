@@ -223,3 +223,24 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 906 "$members readout port cells held at the readout pins"
+
+# Sample operand register of the products in the corridor
+# The sample comes from the north band and is multiplied in the channel, so
+# the register that holds it for the products sits in the corridor that the
+# operands cross. Left free, the corridor kept repeaters and a few registers
+# only, 3% of its rows once the scan chains followed the clock gates: a plain
+# channel by the floorplan's rule.
+set corridor_left [expr {$core_left + $sum_width + $::env(SRAM_KEEPOUT)}]
+set corridor_right [expr {$east_x - $::env(SRAM_KEEPOUT)}]
+set region [odb::dbRegion_create $block product_operands]
+odb::dbBox_create $region [expr {round($corridor_left * $dbu)}] [expr {round($upper_y * $dbu)}] \
+    [expr {round($corridor_right * $dbu)}] [expr {round(($upper_y + $sum_height) * $dbu)}]
+set group [odb::dbGroup_create $region product_operands]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_products\.held} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $group addInst $inst
+        incr members
+    }
+}
+utl::info FLW 907 "$members product operand registers held in the corridor"

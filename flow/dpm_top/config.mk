@@ -59,12 +59,12 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Margins for routing and extraction. Hold is padded once, after the tree,
-# with a margin that covers what routing and extraction change; global
-# routing mends only what falls below zero, and the routed repair what falls
-# below the margin that sign-off's extraction needs.
+# with a margin that covers what routing takes from most ends; global routing
+# mends only what falls below zero, and the routed repair what falls below
+# the margin that sign-off's extraction needs (flow/budgets.rst).
 export SETUP_SLACK_MARGIN = 0.2
-export HOLD_SLACK_MARGIN = 0.12
-export GRT_HOLD_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.10
+export GRT_HOLD_SLACK_MARGIN = -0.001
 
 # Clock: own H-tree and balance, then the builder's trees under the group roots
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock/htree.tcl

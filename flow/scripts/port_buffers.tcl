@@ -28,3 +28,30 @@ if {[llength $removed]} {
     remove_buffers {*}$removed
 }
 puts "port buffers removed: [llength $removed]"
+
+# Each of those inputs gets one buffer of its own at its pin instead, so that
+# no port meets logic directly and the net behind the buffer is repaired.
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set matched 0
+    foreach pattern $::env(UNBUFFERED_PORTS) {
+        if {[string match $pattern [$bterm getName]]} {
+            set matched 1
+        }
+    }
+    if {!$matched || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(PORT_BUFFER_CELL) -location [list $x $y] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+    foreach iterm [[$bterm getNet] getITerms] {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+    incr added
+}
+puts "port buffers put at their pins: $added"
