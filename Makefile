@@ -445,8 +445,8 @@ FLAT_OUT_dpm_top ?= $(BUILD)/signoff/dpm_top
 FLAT_OUT_dpm_beam ?= $(BUILD)/signoff/dpm_beam
 FLAT_THREADS := 1
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
-FLAT_BUDGETS_func := BUDGET_OUTSIDE=4.5 BUDGET_INSIDE=4.4 BUDGET_HOLD_SEND=0.10 BUDGET_HOLD_RECEIVE=0.0
-FLAT_BUDGETS_shift := BUDGET_OUTSIDE=16.0 BUDGET_INSIDE=23.71 BUDGET_HOLD_SEND=0.10 BUDGET_HOLD_RECEIVE=0.0
+FLAT_BUDGETS_func := BUDGET_OUTSIDE=4.5 BUDGET_INSIDE=4.4 BUDGET_HOLD_SEND=0.20 BUDGET_HOLD_RECEIVE=-0.10
+FLAT_BUDGETS_shift := BUDGET_OUTSIDE=16.0 BUDGET_INSIDE=23.71 BUDGET_HOLD_SEND=0.20 BUDGET_HOLD_RECEIVE=-0.10
 # The same Liberty as the flow and the sign-off runs read. The kit's own
 # copies are a later revision and time the partition's slowest SRAM path
 # about 0.24 ns slower.

@@ -26,12 +26,13 @@ name = "shift"
 sdc = ["constraints/dpm_beam/shift.sdc"]
 
 # Partition budgets: 4.5 ns outside plus the 0.52 ns reserve. An input may
-# change from the mean clock arrival on, and an output holds 0.1 ns past it.
+# change from 0.1 ns after the mean clock arrival on, and an output holds
+# 0.2 ns past it.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 5.02]
-output_ns = [-0.10, 5.02]
+input_ns = [0.10, 5.02]
+output_ns = [-0.20, 5.02]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -39,8 +40,8 @@ load_ff = 10
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [-0.10, 16.0]
+input_ns = [0.10, 16.0]
+output_ns = [-0.20, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

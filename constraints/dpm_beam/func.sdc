@@ -30,10 +30,11 @@ set reserve [expr {$period - $setup_uncertainty - $outside - $inside}]
 set port_max [expr {$outside + $reserve}]
 
 # Hold at the ports, against the same mean arrival: an input may change from
-# that arrival on, and an output changes no earlier than 0.1 ns after it,
-# which covers the derate of the clock paths that the levels do not share.
-set input_min 0.0
-set output_min -0.10
+# 0.1 ns after that arrival on, and an output changes no earlier than 0.2 ns
+# after it, which covers the derate of the clock paths that the levels do
+# not share on the way out.
+set input_min 0.10
+set output_min -0.20
 
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]

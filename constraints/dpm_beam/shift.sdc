@@ -32,8 +32,8 @@ set_max_capacitance 0.064 [get_pins {*u_macro/A_DOUT[*]}]
 # Port budgets
 set share 0.4
 set port_max [expr {$share * $period}]
-set input_min 0.0
-set output_min -0.10
+set input_min 0.10
+set output_min -0.20
 
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]

@@ -77,9 +77,9 @@ export TOP_SETUP_MARGIN = 0.1
 # Boundary contract, from each partition's mean clock arrival: its outputs
 # change no earlier than this, and the top holds its inputs until this. The
 # partition's own constraints guarantee 0.1 ns more on its outputs and
-# assume no more on its inputs (flow/budgets.rst).
-export PARTITION_OUTPUT_CHANGE = 0.0
-export PARTITION_INPUT_HOLD = 0.10
+# assume 0.1 ns less on its inputs (flow/budgets.rst).
+export PARTITION_OUTPUT_CHANGE = 0.10
+export PARTITION_INPUT_HOLD = 0.20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/dpm_top/pre_grt.tcl
