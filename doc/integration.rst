@@ -7,7 +7,7 @@ partitions and their 20 SRAMs inside. ``make handoff`` writes its views to
 ``build/handoff/dpm_top`` and the partition's to ``build/handoff/dpm_beam``
 (the partition's are needed only to rebuild or retime the top). What the
 ports do is specified in the interface specification (*QUIVER-DPM
-interface*), and the figures below come from run ``release-7``.
+interface*), and the figures below come from run ``release-9``.
 
 Views
 -----
@@ -64,10 +64,10 @@ wide, over the whole die, which the chip's grid joins from above or at the
 block's edges. No TopMetal2 line of the block is wider than 5 um, so the
 kit's spacing rule for wide TopMetal2 lines does not bind against it.
 
-The block's static IR drop is 0.076% with ideal supplies on its TopMetal2
-pins, and each partition's own is 0.071%, against budgets of 1% and 2% of
-the 3% allowed per rail. Together the two levels drop under 0.15%. The
-workload run draws 219.8 mW at the typical corner, 50.4 mW of it in each
+The block's static IR drop is 0.086% with ideal supplies on its TopMetal2
+pins, and each partition's own is 0.139%, against budgets of 1% and 2% of
+the 3% allowed per rail. Together the two levels drop under 0.23%. The
+workload run draws 219.3 mW at the typical corner, 50.4 mW of it in each
 partition.
 
 Neither the top nor the partitions hold fill. The kit's density rules ask
@@ -148,7 +148,7 @@ every input behind an ``sg13g2_buf_4``; the clock pins are behind the
 buffer in both runs, and every output sees 10 fF. It fails on a port that
 misses setup or hold, on a port left without a check that the constraints
 do not explain, and on a file that is missing or does not read. On the
-views of ``release-7`` all eight runs pass (slack in ns):
+views of ``release-9`` all eight runs pass (slack in ns):
 
 .. list-table::
    :header-rows: 1
@@ -159,65 +159,67 @@ views of ``release-7`` all eight runs pass (slack in ns):
      - Hold, inputs
      - Hold, outputs
    * - ``func`` slow, ideal
-     - 0.703 (``scan_en``)
-     - 1.375 (``lane_ready[2]``)
-     - 0.066 (``lane_tag[28]``)
-     - 0.262 (``mom_data[82]``)
+     - 1.221 (``scan_en``)
+     - 1.506 (``lane_ready[0]``)
+     - 0.206 (``lane_data[230]``)
+     - 0.265 (``mom_data[15]``)
    * - ``func`` slow, buffer
-     - 0.644 (``scan_en``)
-     - 1.375 (``lane_ready[2]``)
-     - 0.442 (``apb_pwdata[5]``)
-     - 0.262 (``mom_data[82]``)
+     - 0.909 (``lane_tag[25]``)
+     - 1.506 (``lane_ready[0]``)
+     - 0.413 (``apb_pwdata[6]``)
+     - 0.265 (``mom_data[15]``)
    * - ``func`` fast, ideal
-     - 2.458 (``lane_tag[31]``)
-     - 2.354 (``lane_ready[2]``)
-     - 0.034 (``lane_data[112]``)
-     - 0.081 (``mom_data[82]``)
+     - 2.277 (``lane_tag[25]``)
+     - 2.416 (``lane_ready[0]``)
+     - 0.056 (``lane_data[231]``)
+     - 0.081 (``mom_data[15]``)
    * - ``func`` fast, buffer
-     - 2.254 (``lane_tag[31]``)
-     - 2.354 (``lane_ready[2]``)
-     - 0.117 (``apb_pwdata[5]``)
-     - 0.081 (``mom_data[82]``)
+     - 2.106 (``lane_tag[25]``)
+     - 2.416 (``lane_ready[0]``)
+     - 0.107 (``apb_pwdata[6]``)
+     - 0.081 (``mom_data[15]``)
    * - ``shift`` slow, ideal
-     - 19.816 (``scan_in[5]``)
-     - 19.756 (``scan_out[15]``)
-     - 0.063 (``lane_tag[28]``)
-     - 0.256 (``apb_prdata[12]``)
+     - 20.553 (``scan_in[17]``)
+     - 19.834 (``scan_out[5]``)
+     - 0.203 (``lane_data[230]``)
+     - 0.229 (``apb_prdata[30]``)
    * - ``shift`` slow, buffer
-     - 19.384 (``scan_in[5]``)
-     - 19.756 (``scan_out[15]``)
-     - 0.424 (``apb_pwdata[5]``)
-     - 0.256 (``apb_prdata[12]``)
+     - 20.212 (``scan_in[18]``)
+     - 19.834 (``scan_out[5]``)
+     - 0.385 (``apb_pwdata[6]``)
+     - 0.229 (``apb_prdata[30]``)
    * - ``shift`` fast, ideal
-     - 22.052 (``scan_in[5]``)
-     - 22.007 (``scan_out[5]``)
-     - 0.033 (``lane_data[112]``)
-     - 0.063 (``apb_prdata[12]``)
+     - 22.334 (``scan_in[5]``)
+     - 22.011 (``scan_out[5]``)
+     - 0.055 (``lane_data[231]``)
+     - 0.057 (``apb_prdata[30]``)
    * - ``shift`` fast, buffer
-     - 21.890 (``scan_in[5]``)
-     - 22.007 (``scan_out[5]``)
-     - 0.123 (``apb_pwdata[5]``)
-     - 0.063 (``apb_prdata[12]``)
+     - 22.209 (``scan_in[9]``)
+     - 22.011 (``scan_out[5]``)
+     - 0.097 (``apb_pwdata[6]``)
+     - 0.057 (``apb_prdata[30]``)
 
 The least margin is hold at the lane inputs at the fast corner with an
-ideal edge: 0.034 ns in functional mode and 0.033 ns in scan shift. The top's minimum input delays keep 0.05 ns for an ideal edge, so
-a chip-level driver of any strength is covered. The least setup is at
-``scan_en``, on its way into the partitions, at the slow corner.
+ideal edge: 0.056 ns in functional mode and 0.055 ns in scan shift. The
+top's minimum input delays keep 0.05 ns for an ideal edge, so a chip-level
+driver of any strength is covered. The least setup is at ``lane_tag[25]``
+behind a buffer and at ``scan_en``, on its way into the partitions, at the
+slow corner.
 
 What the views do not show:
 
 * The bounds of one core period without clock latency, on both resets and
   on the crossings between the clocks, do not survive in a model whose arcs
-  hold the clock latency. The views read 7.0 ns of slack on ``rst_n`` at
-  the slow corner where the block's netlist reads 4.9 ns, and 0.55 ns too
-  much on ``apb_rst_n``. Of the crossings only those from ``scan_en`` into
+  hold the clock latency. On the views of ``release-7`` they read 7.0 ns of
+  slack on ``rst_n`` at the slow corner where the block's netlist read
+  4.9 ns, and 0.55 ns too much on ``apb_rst_n``. Of the crossings only those from ``scan_en`` into
   the APB registers start at a port, and ``scan_en`` has a worse path into
   the partitions. Hold the resets to their bound as the budget table gives
   it, not to the model's slack.
 * A port delay given as a plain number loses the common-path credit between
-  the reference register and a launching register, so the outputs read up
-  to 0.22 ns (slow) and 0.10 ns (fast) less slack than the block's own
-  constraints give.
+  the reference register and a launching register, so the outputs of
+  ``release-7`` read up to 0.22 ns (slow) and 0.10 ns (fast) less slack
+  than the block's own constraints give.
 * The models time ``func`` and ``shift`` apart: with the ``func`` model in
   ``shift`` the 156 checks at the 78 APB ports have no clock.
 

@@ -240,6 +240,56 @@ Each run that decided something has a record beside this table.
      - 0 in the main, wells and back-end parts; the extra part still
        running after two hours
      - as ``release-7``
+   * - ``beam-extra-drc-3``
+     - the kit's extra rules on the partition of ``release-7`` again, with
+       patience 12; stopped after 67 minutes in the latch-up part to move
+       to the GDS of ``release-8``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every part but the latch-up part, which had not finished
+     - as ``release-7``
+   * - ``top-extra-drc-5``
+     - the same on the top of ``release-7``; stopped after 98 minutes in the
+       latch-up part to move to the GDS of ``release-8``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every part but the latch-up part, which had not finished
+     - as ``release-7``
+   * - ``hold-trials``
+     - layouts of both levels while the hold cells were traced to their
+       causes (``contract-1``, A, B, ``scan-1``, ``missed-1``,
+       ``contract-2``, C, ``final`` and one-margin trials), to sign-off's
+       timing checks and flat timing
+     - +0.238 to +1.148 / +0.602 to +1.014
+     - 0
+     - +0.049 to +0.121 / +0.047 to +0.093
+     - partition tightest area 113% to 136%
+     - not run
+     - hold cells 2.42% to 4.71% / 4.33% to 8.31%
+   * - ``release-8``
+     - ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout of
+       db688a9: SIGNOFF PASS at both levels, every own check and flat
+       timing pass; renewed ``runs/signoff.csv``
+     - +0.454 / +0.661
+     - 0
+     - +0.056 / +0.086
+     - partition tightest area 133%
+     - 0 at both levels (extra rules off)
+     - partition 363,123 um2 of cells; top 510,917 um2
+   * - ``release-9``
+     - ``make signoff SIGNOFF_RUN_ARGS=--release`` from a clean checkout of
+       2acdf3c: SIGNOFF PASS at both levels under the release bar, every
+       own check and flat timing pass (release 1.2)
+     - +0.454 / +0.661
+     - 0
+     - +0.056 / +0.086
+     - partition tightest area 133%
+     - 0 at both levels (extra rules off)
+     - as ``release-8``, the same DEF files
 
 In the ``release`` rows the figures are partition / top.
 
@@ -264,5 +314,8 @@ Records
 * ``2026-12-26-top-hold-share.rst``: the top's hold-cell share, its
   causes, twelve trial layouts and release 1.1 (runs ``release-6`` and
   ``release-7``).
+* ``2026-12-26-hold-cells.rst``: the hold cells of both levels at their
+  causes, the trials and release 1.2 (runs ``release-8`` and
+  ``release-9``), with the extra-rule runs on its GDS.
 * ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
   Verilator only.
