@@ -86,7 +86,7 @@ First review
      - medium
      - 4.5 ns outside and 4.4 ns inside, with hold budgets on every port.
      - flat timing across both levels at both corners and in both modes
-       (``make check-flat-timing``, runs ``release-2`` and ``release-9``):
+       (``make check-flat-timing``, runs ``release-2`` and ``release-10``):
        every path meets, and each side keeps its setup budget and its part
        of the hold contract (0.25 ns each side until release 1.1; since
        release 1.2 a sender holds 0.20 ns and a receiver from 0.10 ns after
@@ -100,7 +100,7 @@ First review
      - ``make check-clock`` and ``make check-hold-share`` (run
        ``release-2``): offset +1 ps slow and -29 ps fast, hold buffers 7.38%
        of the top's cell area with the top padding its own hold share; run
-       ``release-9``: offset +103 ps slow and -26 ps fast, hold buffers
+       ``release-10``: offset +103 ps slow and -26 ps fast, hold buffers
        4.63%
    * - D11
      - The spine was too narrow for the arbiter and the moment unit.

@@ -7,7 +7,7 @@ partitions and their 20 SRAMs inside. ``make handoff`` writes its views to
 ``build/handoff/dpm_top`` and the partition's to ``build/handoff/dpm_beam``
 (the partition's are needed only to rebuild or retime the top). What the
 ports do is specified in the interface specification (*QUIVER-DPM
-interface*), and the figures below come from run ``release-9``.
+interface*), and the figures below come from run ``release-10``.
 
 Views
 -----
@@ -148,7 +148,8 @@ every input behind an ``sg13g2_buf_4``; the clock pins are behind the
 buffer in both runs, and every output sees 10 fF. It fails on a port that
 misses setup or hold, on a port left without a check that the constraints
 do not explain, and on a file that is missing or does not read. On the
-views of ``release-9`` all eight runs pass (slack in ns):
+views of ``release-9``, whose layouts are those of ``release-10``, all
+eight runs pass (slack in ns):
 
 .. list-table::
    :header-rows: 1

@@ -326,19 +326,23 @@ Release 1.2
 Run ``release-8`` was ``make signoff SIGNOFF_RUN_ARGS=--record`` on a
 clean checkout of db688a9, and renewed ``runs/signoff.csv`` (2acdf3c). Run
 ``release-9`` was ``make signoff SIGNOFF_RUN_ARGS=--release`` on a clean
-checkout of 2acdf3c, the first under the command's release bar. Both
-rebuilt the same layouts as the final trials (the DEF files of both levels
-are byte for byte the same)::
+checkout of 2acdf3c, the first under the command's release bar, but its
+checkout lay where the lock check found nothing to compare, so the check
+was not applicable. Run ``release-10`` repeated it with the lock compared,
+and is release 1.2. All three rebuilt the same layouts as the final trials
+(the DEF files of both levels are byte for byte the same)::
 
-  SIGNOFF PASS dpm_beam: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-  SIGNOFF PASS dpm_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  SIGNOFF PASS dpm_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS dpm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check and flat timing passed in each (``runs/excerpts/``).
 
 .. list-table:: Release 1.2 against release 1.1
    :header-rows: 1
 
    * - Figure
      - ``release-7``
-     - ``release-9``
+     - ``release-10``
    * - Partition hold cells
      - 2,134, 24,217 um2 (6.41%)
      - 786, 10,652 um2 (2.93%)

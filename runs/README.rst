@@ -282,8 +282,20 @@ Each run that decided something has a record beside this table.
      - partition 363,123 um2 of cells; top 510,917 um2
    * - ``release-9``
      - ``make signoff SIGNOFF_RUN_ARGS=--release`` from a clean checkout of
-       2acdf3c: SIGNOFF PASS at both levels under the release bar, every
-       own check and flat timing pass (release 1.2)
+       2acdf3c, in a folder where the lock check found nothing to compare
+       (not applicable); SIGNOFF PASS otherwise, every own check and flat
+       timing pass; ``make handoff`` and ``make check-view-timing`` pass on
+       its build
+     - +0.454 / +0.661
+     - 0
+     - +0.056 / +0.086
+     - partition tightest area 133%
+     - 0 at both levels (extra rules off)
+     - as ``release-8``, the same DEF files
+   * - ``release-10``
+     - the same run again with the lock compared: SIGNOFF PASS at both
+       levels under the release bar, every own check and flat timing pass
+       (release 1.2)
      - +0.454 / +0.661
      - 0
      - +0.056 / +0.086
@@ -315,7 +327,7 @@ Records
   causes, twelve trial layouts and release 1.1 (runs ``release-6`` and
   ``release-7``).
 * ``2026-12-26-hold-cells.rst``: the hold cells of both levels at their
-  causes, the trials and release 1.2 (runs ``release-8`` and
-  ``release-9``), with the extra-rule runs on its GDS.
+  causes, the trials and release 1.2 (runs ``release-8`` to
+  ``release-10``), with the extra-rule runs on its GDS.
 * ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
   Verilator only.
