@@ -429,3 +429,38 @@ Missed: the partition's global route
   corner carries the readout beat on its way to the pins at the north-east
   corner, and any logic in the corridor adds to it. The row stands in
   ``signoff/pending``; the released layout routes without a violation.
+
+Extra DRC rules on the release GDS
+----------------------------------
+
+The kit's extra rules ran from scratch configurations (``extra_rules =
+true``, patience 12, an output folder of their own) on the GDS of
+``release-8``, which is the GDS of ``release-10``. Sign-off splits them
+into parts; the main, wells and back-end parts run with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Partition
+     - Top
+   * - main deck, wells, back end
+     - 0 markers
+     - 0 markers (its first start was stopped when these parts took 30 GB
+       beside the top's sign-off of ``release-8``)
+   * - extra part 0 (181 rules, NW.a onwards)
+     - 0 markers, 64 minutes
+     - 0 markers, 89 minutes
+   * - extra parts 1, 2, 3 and 5
+     - 0 markers
+     - 0 markers
+   * - extra part 4, latch-up (LU.c, LU.c1), one core
+     - not finished after 2 h 25 min
+     - not finished after 1 h 31 min
+
+Neither level has a verdict on the latch-up rules: the part runs on one core
+and has not ended within a session on this machine at either level, on the
+GDS of release 1.1 either (stopped after 67 and 98 minutes this time, and
+after more than three hours on the top before). Every other part of the
+extra rules found no marker at either level.
+

@@ -302,6 +302,25 @@ Each run that decided something has a record beside this table.
      - partition tightest area 133%
      - 0 at both levels (extra rules off)
      - as ``release-8``, the same DEF files
+   * - ``beam-extra-drc-4``
+     - the kit's extra rules on the partition of ``release-8`` (the GDS of
+       release 1.2), from a scratch configuration with patience 12, started
+       at the start of the release runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every part but the latch-up part, unfinished after 2 h 25 min
+     - as ``release-8``
+   * - ``top-extra-drc-6``
+     - the same on the top of ``release-8``; an earlier start was stopped
+       when its main parts took 30 GB beside the top's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every part but the latch-up part, unfinished after 1 h 31 min
+     - as ``release-8``
 
 In the ``release`` rows the figures are partition / top.
 
