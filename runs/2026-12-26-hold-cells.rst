@@ -455,12 +455,13 @@ into parts; the main, wells and back-end parts run with them.
      - 0 markers
      - 0 markers
    * - extra part 4, latch-up (LU.c, LU.c1), one core
-     - not finished after 2 h 25 min
-     - not finished after 1 h 31 min
+     - 0 markers, 2 h 30 min
+     - not finished after 1 h 42 min
 
-Neither level has a verdict on the latch-up rules: the part runs on one core
-and has not ended within a session on this machine at either level, on the
-GDS of release 1.1 either (stopped after 67 and 98 minutes this time, and
-after more than three hours on the top before). Every other part of the
-extra rules found no marker at either level.
+The partition passes the extra rules: its ``drc`` check with them passed in
+9,203 s (``runs/excerpts/beam-extra-drc-4.txt``). The top has no verdict on
+the latch-up rules: that part runs on one core, and it had not ended when
+the work was landed, nor in earlier sessions (over three hours on the GDS
+of release 1.1). Every other part of the extra rules found no marker on the
+top.
 

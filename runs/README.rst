@@ -310,7 +310,8 @@ Each run that decided something has a record beside this table.
      - n/a
      - n/a
      - n/a
-     - 0 in every part but the latch-up part, unfinished after 2 h 25 min
+     - 0 in every part, the latch-up part included (2 h 30 min);
+       ``drc`` passes with the extra rules in 9,203 s
      - as ``release-8``
    * - ``top-extra-drc-6``
      - the same on the top of ``release-8``; an earlier start was stopped
@@ -319,7 +320,7 @@ Each run that decided something has a record beside this table.
      - n/a
      - n/a
      - n/a
-     - 0 in every part but the latch-up part, unfinished after 1 h 31 min
+     - 0 in every part but the latch-up part, unfinished after 1 h 42 min
      - as ``release-8``
 
 In the ``release`` rows the figures are partition / top.
