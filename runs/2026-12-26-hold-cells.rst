@@ -427,8 +427,12 @@ Missed: the partition's global route
   its upper west quarter 125%, its west half 126% and its lower west
   quarter 129%; the corridor held 11% to 16% of its rows in each. The
   corner carries the readout beat on its way to the pins at the north-east
-  corner, and any logic in the corridor adds to it. The row stands in
-  ``signoff/pending``; the released layout routes without a violation.
+  corner, and any logic in the corridor adds to it. After the release was
+  built, the 54 sequencing registers (``stage_*``) were tried in the
+  operand registers' place: 118% in the whole corridor and 118% in its
+  lower half (8.8% and 12.7% of its rows used), the best so far and the
+  lead for a later release. The row stands in ``signoff/pending``; the
+  released layout routes without a violation.
 
 Extra DRC rules on the release GDS
 ----------------------------------
