@@ -460,7 +460,7 @@ into parts; the main, wells and back-end parts run with them.
      - 0 markers
    * - extra part 4, latch-up (LU.c, LU.c1), one core
      - 0 markers, 2 h 30 min
-     - not finished after 1 h 42 min
+     - not finished after 2 h 40 min
 
 The partition passes the extra rules: its ``drc`` check with them passed in
 9,203 s (``runs/excerpts/beam-extra-drc-4.txt``). The top has no verdict on

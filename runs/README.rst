@@ -320,7 +320,7 @@ Each run that decided something has a record beside this table.
      - n/a
      - n/a
      - n/a
-     - 0 in every part but the latch-up part, unfinished after 1 h 42 min
+     - 0 in every part but the latch-up part, unfinished after 2 h 40 min
      - as ``release-8``
 
 In the ``release`` rows the figures are partition / top.
