@@ -36,6 +36,12 @@ BEAM_CTS_TOOL_ARGS := -max_skew 0.15
 TOP_CTS_TOOL_ARGS := -max_skew 0.15
 TOP_TRUNK_LAYERS_TCL := $(TOOLS_DIR)/trunk_layers.tcl
 
+# The top's estimates follow the extraction rules, by laypnr's forecast model,
+# and its tree is balanced once more on the routed layout, where laypnr's
+# follow_edits routes the pads that the balance adds or takes away.
+TOP_ESTIMATE_TCL := $(TOOLS_DIR)/estimate_rules.tcl
+TOP_ROUTED_BALANCE_TCL := $(TOOLS_DIR)/routed_balance.tcl
+
 # Layout stages run the OpenROAD flow scripts on laypnr.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
