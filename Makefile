@@ -192,8 +192,12 @@ $(BUILD)/dpm_beam/views/dpm_beam.gds: $(BUILD)/dpm_beam/abstract.done ;
 # merged. Layout runs of the top take four threads.
 TOP_RESULTS = $(call results,dpm_top)
 TOP_THREADS := 4
+# The partition's mean clock insertion, beside its views, is read by the
+# top's balance only.
+CLOCK_VIEWS_dpm_top = $(foreach corner,slow fast,$(BUILD)/dpm_beam/views/dpm_beam_$(corner).clock)
 TOP_ROUTE_FILES := flow/dpm_top/config.mk $(wildcard flow/dpm_top/*.tcl) flow/scripts/pre_grt.tcl tools/routed_repair.tcl \
-	$(wildcard flow/clock/*.tcl) constraints/dpm_top/func.sdc $(VIEWS_dpm_top)
+	tools/trunk_layers.tcl tools/estimate_rules.tcl tools/routed_balance.tcl \
+	$(wildcard flow/clock/*.tcl) constraints/dpm_top/func.sdc $(VIEWS_dpm_top) $(CLOCK_VIEWS_dpm_top)
 BEAM_GDS ?= $(BUILD)/dpm_beam/views/dpm_beam.gds
 
 $(BUILD)/dpm_top/route.stamp: $(BUILD)/dpm_top/placed.def FORCE
@@ -203,10 +207,12 @@ $(BUILD)/dpm_top/route.stamp: $(BUILD)/dpm_top/placed.def FORCE
 $(BUILD)/dpm_top/final.def: $(BUILD)/dpm_top/route.stamp
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(call PNR_FLOW,dpm_top) NUM_CORES=$(TOP_THREADS) CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
-	  TRUNK_LAYERS_TCL=$(TOP_TRUNK_LAYERS_TCL) do-cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	  TRUNK_LAYERS_TCL=$(TOP_TRUNK_LAYERS_TCL) ESTIMATE_TCL=$(TOP_ESTIMATE_TCL) ROUTED_BALANCE_TCL=$(TOP_ROUTED_BALANCE_TCL) \
+	  do-cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(call write_def,$(TOP_RESULTS)/5_2_route.odb,$(BUILD)/dpm_top/routed.def)
 	$(call write_def,$(TOP_RESULTS)/6_final.odb,$@)
 	grep -E "^htree (balanced|repaired)" $(BUILD)/dpm_top/logs/$(PLATFORM)/dpm_top/base/4_1_cts.log
+	grep -E "^htree (routed|rebalanced)" $(BUILD)/dpm_top/logs/$(PLATFORM)/dpm_top/base/5_2_route.log
 
 $(BUILD)/dpm_top/final.gds: $(BUILD)/dpm_top/final.def $(BEAM_GDS)
 	$(call PNR_FLOW,dpm_top) NUM_CORES=$(TOP_THREADS) PARTITION_GDS=$(BEAM_GDS) do-gds

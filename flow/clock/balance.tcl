@@ -37,6 +37,29 @@ proc partition_insertion {corner slew} {
     return {0.0 0.0}
 }
 
+# How far the partition's mean register arrival lies below the middle of
+# its view's extremes, from the file written beside the view
+proc partition_mean_below_middle {corner} {
+    set variable [string toupper $corner]_LIB_FILES
+    foreach file $::env($variable) {
+        if {![string match "*$::env(PARTITION)_*" [file tail $file]]} {
+            continue
+        }
+        set clock_file [file rootname $file].clock
+        if {![file readable $clock_file]} {
+            utl::error FLW 931 "no clock insertion file $clock_file for $::env(PARTITION) at $corner"
+        }
+        set channel [open $clock_file]
+        set text [read $channel]
+        close $channel
+        if {![regexp -line {^mean_below_middle ([-0-9.]+)$} $text -> value]} {
+            utl::error FLW 932 "no mean_below_middle in $clock_file"
+        }
+        return $value
+    }
+    utl::error FLW 933 "no view of $::env(PARTITION) at $corner"
+}
+
 proc interpolate {index values x} {
     for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $x} {incr i} {}
     set x0 [lindex $index [expr {$i - 1}]]
@@ -122,7 +145,7 @@ proc partition_arrivals {corner} {
         lappend slews [clock_slew [iterm_name $iterm] $corner]
     }
     lassign [partition_insertion $corner [mean $slews]] inside_min inside_max
-    set inside_mean [expr {($inside_min + $inside_max) / 2}]
+    set inside_mean [expr {($inside_min + $inside_max) / 2 - [partition_mean_below_middle $corner]}]
     set values [dict values $taps]
     list $taps [expr {[mean $values] + $inside_mean}] \
         [expr {[tcl::mathfunc::min {*}$values] + $inside_min}] \
@@ -266,28 +289,59 @@ proc branches {corner} {
     return $result
 }
 
-# Balance at the slow corner. A partition's registers see the arrival at its
-# tap plus the insertion delay inside it. Where a branch of the top already
-# lands later than that, both arms get the same padding first, which keeps
-# the four taps matched; then every branch is padded up to the partitions'
-# mean.
+# Balance over both corners. A partition's registers see the arrival at its
+# tap plus the insertion delay inside it. The partitions' paths hold more
+# wire than the top's padded branches, so the top gains less at the fast
+# corner than at the slow one, and no padding meets both. Each branch is
+# therefore padded until its offsets from the partitions' mean at the two
+# corners sum to about zero, which leaves the two corners' offsets equal and
+# opposite. Where a branch already lands later than that, both arms get the
+# same padding first, which keeps the four taps matched.
+proc corners {} {
+    lmap scene [sta::scenes] {$scene name}
+}
+
+# Sum over the corners of a branch's mean arrival less the partitions' mean
+proc branch_offset {pad_pin offsets targets} {
+    set sum 0.0
+    foreach corner [corners] {
+        set sum [expr {$sum + [clock_arrival $pad_pin $corner] + [dict get $offsets $corner] - [dict get $targets $corner]}]
+    }
+    return $sum
+}
+
+proc partition_targets {} {
+    set targets {}
+    foreach corner [corners] {
+        dict set targets $corner [lindex [partition_arrivals $corner] 1]
+    }
+    return $targets
+}
+
 proc balance_groups {} {
-    set corner [[lindex [sta::scenes] 0] name]
-    foreach scene [sta::scenes] {
-        if {[$scene name] eq "slow"} {
-            set corner slow
+    # Branches with their offsets at every corner
+    set branches {}
+    foreach corner [corners] {
+        set index 0
+        foreach branch [branches $corner] {
+            lassign $branch inst pin_name pad_pin offset
+            if {$corner eq [lindex [corners] 0]} {
+                lappend branches [list $inst $pin_name $pad_pin [dict create $corner $offset]]
+            } else {
+                lset branches $index 3 [dict merge [lindex $branches $index 3] [dict create $corner $offset]]
+            }
+            incr index
         }
     }
-    set branches [branches $corner]
 
     # Arms first, while some branch lands later than the partitions
     set step {}
     for {set round 0} {$round < 40} {incr round} {
-        set target [lindex [partition_arrivals $corner] 1]
+        set targets [partition_targets]
         set late 0.0
         foreach branch $branches {
-            lassign $branch inst pin_name pad_pin offset
-            set late [tcl::mathfunc::max $late [expr {[clock_arrival $pad_pin $corner] + $offset - $target}]]
+            lassign $branch inst pin_name pad_pin offsets
+            set late [tcl::mathfunc::max $late [branch_offset $pad_pin $offsets $targets]]
         }
         if {$late <= ($step eq {} ? 0.0 : $step / 2)} {
             break
@@ -295,29 +349,183 @@ proc balance_groups {} {
         foreach arm_buffer $::htree_arm_buffers {
             pad_input $arm_buffer
         }
-        set step [expr {[lindex [partition_arrivals $corner] 1] - $target}]
+        set after [partition_targets]
+        set step [tcl::mathop::+ {*}[lmap corner [corners] {expr {[dict get $after $corner] - [dict get $targets $corner]}}]]
     }
     puts "htree: each arm padded by $round $::htree_pad_cell"
 
     # Then each branch up to the partitions' mean
-    set target [lindex [partition_arrivals $corner] 1]
+    set targets [partition_targets]
     set padded 0
     foreach branch $branches {
-        lassign $branch inst pin_name pad_pin offset
+        lassign $branch inst pin_name pad_pin offsets
         set count 0
         for {set round 0} {$round < 60} {incr round} {
-            set before [clock_arrival $pad_pin $corner]
-            set gap [expr {$target - $before - $offset}]
-            if {$count ? $gap < $step_branch / 2 : $gap <= 0} {
+            set before [branch_offset $pad_pin $offsets $targets]
+            if {$count ? -$before < $step_branch / 2 : $before >= 0} {
                 break
             }
             pad_input $inst $pin_name
             incr count
-            set step_branch [expr {[clock_arrival $pad_pin $corner] - $before}]
+            set step_branch [expr {[branch_offset $pad_pin $offsets $targets] - $before}]
         }
         incr padded $count
-        puts [format "htree: %s padded by %d, mean arrival %.3f ns" [$inst getName] $count \
-            [expr {[clock_arrival $pad_pin $corner] + $offset}]]
+        puts [format "htree: %s padded by %d, %s" [$inst getName] $count \
+            [join [lmap corner [corners] {format "%s %.3f ns" $corner [expr {[clock_arrival $pad_pin $corner] + [dict get $offsets $corner]}]}] ", "]]
     }
     puts "htree: $padded $::htree_pad_cell on the top's branches"
+}
+
+# Clock gates and the mux behind the gates' root, through the tree's buffers
+# and the pads, with the clock pin of each: the list that the H-tree script
+# keeps, found again in a later session
+proc find_gates {} {
+    set root [[ord::get_db_block] findInst htree_group_gates]
+    if {$root eq "NULL"} {
+        return {}
+    }
+    set found {}
+    set pending [list [[$root findITerm X] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match htree_pad_* [$inst getName]] || [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                lappend found $inst [[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $found
+}
+
+# The pad that drives an input pin, if any
+proc driving_pad {inst pin_name} {
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match htree_pad_* [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return {}
+}
+
+proc remove_pad {pad} {
+    set input_net [[$pad findITerm A] getNet]
+    set output_net [[$pad findITerm X] getNet]
+    set input_touched [$input_net isDoNotTouch]
+    $input_net setDoNotTouch 0
+    foreach object [list $pad $output_net] {
+        $object setDoNotTouch 0
+    }
+    foreach iterm [$output_net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $pad} {
+            continue
+        }
+        set touched [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $inst setDoNotTouch $touched
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output_net
+    $input_net setDoNotTouch $input_touched
+}
+
+# Balance on the routed layout, from extracted arrivals. The top's mean
+# arrival less the partitions', summed over the corners, is brought nearest
+# CLOCK_OFFSET_AIM with one pad more or less on single branches: early
+# branches gain one where the top is early, the earliest first, and late
+# ones lose one where it is late, so that the skew does not grow. One pad's
+# share is read from the pad that drives the branch now.
+proc balance_routed {} {
+    set branches {}
+    foreach corner [corners] {
+        set index 0
+        foreach branch [branches $corner] {
+            lassign $branch inst pin_name pad_pin offset
+            if {$corner eq [lindex [corners] 0]} {
+                lappend branches [list $inst $pin_name $pad_pin [dict create $corner $offset]]
+            } else {
+                lset branches $index 3 [dict merge [lindex $branches $index 3] [dict create $corner $offset]]
+            }
+            incr index
+        }
+    }
+    set targets [partition_targets]
+    set total 0.0
+    set sinks 0
+    foreach corner [corners] {
+        set times [lindex [top_arrivals $corner] 1]
+        set total [expr {$total + [mean $times] - [dict get $targets $corner]}]
+        set sinks [llength $times]
+    }
+    puts [format "htree routed: top mean less partitions' mean, summed over the corners, %.3f ns" $total]
+    set total [expr {$total - $::env(CLOCK_OFFSET_AIM)}]
+
+    # Candidates: each branch's own offset, its share of the top's sinks and
+    # the change that one pad makes to the sum
+    set candidates {}
+    foreach branch $branches {
+        lassign $branch inst pin_name pad_pin offsets
+        set pad [driving_pad $inst $pin_name]
+        if {$pad eq {}} {
+            continue
+        }
+        set step 0.0
+        foreach corner [corners] {
+            set step [expr {$step + [clock_arrival [iterm_name [$pad findITerm X]] $corner] - [clock_arrival [iterm_name [$pad findITerm A]] $corner]}]
+        }
+        set net [[$inst findITerm [expr {[string match htree_group_* [$inst getName]] ? "X" : [lindex [branch_output $inst] 0]}]] getNet]
+        set share [expr {double([llength [group_registers $net]]) / $sinks}]
+        lappend candidates [list [branch_offset $pad_pin $offsets $targets] $inst $pin_name [expr {$share * $step}]]
+    }
+    set early [expr {$total < 0}]
+    if {$early} {
+        set candidates [lsort -real -index 0 $candidates]
+    } else {
+        set candidates [lsort -real -decreasing -index 0 $candidates]
+    }
+    set added 0
+    set removed 0
+    foreach candidate $candidates {
+        lassign $candidate own inst pin_name effect
+        if {$early ? $own >= 0 : $own <= 0} {
+            break
+        }
+        if {abs($total) <= abs(abs($total) - $effect)} {
+            continue
+        }
+        if {$early} {
+            pad_input $inst $pin_name
+            set total [expr {$total + $effect}]
+            set change gains
+            incr added
+        } else {
+            remove_pad [driving_pad $inst $pin_name]
+            set total [expr {$total - $effect}]
+            set change loses
+            incr removed
+        }
+        puts [format "htree routed: %s %s a pad, its own offsets summed %.3f ns, the top's sum now %.3f ns" \
+            [$inst getName] $change $own $total]
+    }
+    puts "htree routed: $added pads added, $removed removed"
+}
+
+# Output pin of a clock gate or the mux
+proc branch_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [[$iterm getMTerm] getName]
+        }
+    }
+    return {}
 }

@@ -252,6 +252,20 @@ while {[llength $pending]} {
     }
 }
 
+# The wire from the centre to the arms' ends lies in the partitions' clock
+# path alone. Its delay is the same at both corners, where a cell's is more
+# than twice as long at the slow one, so a top balanced with cells at one
+# corner misses the partitions at the other. The arms run at four times
+# Metal5's width: the two corners' offsets then came 0.076 ns apart on the
+# routed layout instead of 0.10 ns.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+create_ndr -name htree_arm -width [list Metal5 [expr {4.0 * [$metal5 getWidth] / $micron}]] \
+    -spacing [list Metal5 [expr {2.0 * [$metal5 getSpacing] / $micron}]]
+foreach net [concat [list $centre_net] $::htree_arm_nets] {
+    assign_ndr -ndr htree_arm -net [$net getName]
+}
+
 # Trunk and arms are left alone by repairs.
 foreach inst [$block getInsts] {
     if {[string match htree_* [$inst getName]]} {
@@ -269,6 +283,12 @@ foreach {partition tap iterm} $::htree_taps {
 # layer provides them; the estimates before routing read them too.
 if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
     source $::env(TRUNK_LAYERS_TCL)
+}
+
+# Estimates that price each net on the layers it will take, so that the
+# balance below reads the trunk and arms as extraction will
+if {[info exists ::env(ESTIMATE_TCL)]} {
+    source $::env(ESTIMATE_TCL)
 }
 
 puts "htree: [llength $partitions] taps, [dict size $::htree_group_roots] group roots, [llength $tree_nets] nets for the tree builder"

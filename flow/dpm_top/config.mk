@@ -80,12 +80,12 @@ export TOP_SETUP_MARGIN = 0.1
 # assume 0.1 ns less on its inputs (flow/budgets.rst).
 export PARTITION_OUTPUT_CHANGE = 0.10
 export PARTITION_INPUT_HOLD = 0.20
-# On estimated wires the H-tree reaches the taps 0.24 ns later at the fast
-# corner than once extracted, and the top's register trees only 0.18 ns
-# later. After the tree the partitions' outputs are therefore taken to
-# change this much earlier, or the readout captures fall below the routed
-# margin together once the tree is extracted (736 ends in one trial).
-export TAP_ESTIMATE_MARGIN = 0.07
+# The balance on the routed layout aims the two corners' offsets between the
+# top's and the partitions' mean clock arrivals at this sum. Flat over both
+# levels the partitions' registers arrive 0.010 ns earlier at each corner
+# than their views and mean insertion give (runs top-ndr and
+# top-routed-balance), so the sum that the views show is aimed that much low.
+export CLOCK_OFFSET_AIM = -0.02
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/dpm_top/pre_grt.tcl

@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 
 # Partitions at their budgets
 source $::env(PROJECT_DIR)/flow/dpm_top/partition_budgets.tcl
-partitions_at_budgets [expr {$::env(PARTITION_OUTPUT_CHANGE) - $::env(TAP_ESTIMATE_MARGIN)}] $::env(PARTITION_INPUT_HOLD) \
+partitions_at_budgets $::env(PARTITION_OUTPUT_CHANGE) $::env(PARTITION_INPUT_HOLD) \
     [expr {$period - $setup_uncertainty - $::env(TOP_SETUP_SHARE) + $::env(TOP_SETUP_MARGIN)}]
 
 estimate_parasitics -placement

@@ -18,7 +18,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+set ::htree_gates [find_gates]
 set_propagated_clock [all_clocks]
+
+# The tree balanced once more, on the routed layout's own parasitics
+if {[info exists ::env(ROUTED_BALANCE_TCL)]} {
+    source $::env(ROUTED_BALANCE_TCL)
+}
+
 estimate_parasitics -placement
 partitions_at_budgets $::env(PARTITION_OUTPUT_CHANGE) $::env(PARTITION_INPUT_HOLD) ""
 

@@ -53,6 +53,9 @@ check_placement -verbose
 if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
     source $::env(TRUNK_LAYERS_TCL)
 }
+if {[info exists ::env(ESTIMATE_TCL)]} {
+    source $::env(ESTIMATE_TCL)
+}
 
 # Full track capacity: with a reserve of half the tracks on Metal2 and 40%
 # on Metal3, global routing overflowed at the partitions' pin corners, and
