@@ -51,7 +51,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/dpm_beam/pin_place.tcl
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
-export UNBUFFERED_PORTS = scan_in* scan_out*
+export UNBUFFERED_PORTS = scan_in* scan_out* rd_*
 export PORT_BUFFER_CELL = sg13g2_buf_2
 
 # Placement

@@ -177,7 +177,7 @@ foreach name [concat $sums $history] {
 # the channel, only the beat crosses. The band sits nearer the lower row, so
 # that the part of the channel under S2 and S3 keeps room for the wires that
 # fan out of the corridor, and it reaches down into the pocket between S0
-# and S1. The port registers (rd_*, ready_q) sit at their pins instead.
+# and S1. The port registers (rd_*, ready_q) sit in the corridor instead.
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 proc on_rows {y origin pitch} {
     expr {$origin + round(($y - $origin) / $pitch) * $pitch}
@@ -202,18 +202,17 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 905 "$members readout FIFO cells fenced in the channel"
 
-# Readout port registers at the readout pins
-# Each rd_* port leaves from a register, and the buffer that the flow puts on
-# the port stays where that register is and is left alone by repair. Left
-# free, the registers sat beside the FIFO, 800 um from their pins, and one
-# such port net read 304 fF at sign-off against 300 fF. They are held in the
-# strip of the north band that faces the readout pins.
-set span $::env(PIN_CORNER_SPAN)
-set die [$block getDieArea]
-set die_top [expr {double([$die yMax]) / $dbu}]
+# Readout port registers in the corridor
+# The readout beat leaves the FIFO in the channel and crosses the upper row
+# in the corridor on its way to the pins. The port registers sit on that
+# path, so holding them in the corridor adds no wire that would not cross it
+# anyway, and keeps the corridor from being a plain channel. Their ports
+# get no port buffer, so the nets to the pins are repaired like any other.
+set corridor_left [expr {$core_left + $sum_width + $::env(SRAM_KEEPOUT)}]
+set corridor_right [expr {$east_x - $::env(SRAM_KEEPOUT)}]
 set region [odb::dbRegion_create $block readout_ports]
-odb::dbBox_create $region [expr {round(($core_right - 150.0) * $dbu)}] [expr {round(($die_top - $span) * $dbu)}] \
-    [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+odb::dbBox_create $region [expr {round($corridor_left * $dbu)}] [expr {round($upper_y * $dbu)}] \
+    [expr {round($corridor_right * $dbu)}] [expr {round(($upper_y + $sum_height) * $dbu)}]
 set group [odb::dbGroup_create $region readout_ports]
 set members 0
 foreach inst [$block getInsts] {
@@ -222,25 +221,4 @@ foreach inst [$block getInsts] {
         incr members
     }
 }
-utl::info FLW 906 "$members readout port cells held at the readout pins"
-
-# Sample operand register of the products in the corridor
-# The sample comes from the north band and is multiplied in the channel, so
-# the register that holds it for the products sits in the corridor that the
-# operands cross. Left free, the corridor kept repeaters and a few registers
-# only, 3% of its rows once the scan chains followed the clock gates: a plain
-# channel by the floorplan's rule.
-set corridor_left [expr {$core_left + $sum_width + $::env(SRAM_KEEPOUT)}]
-set corridor_right [expr {$east_x - $::env(SRAM_KEEPOUT)}]
-set region [odb::dbRegion_create $block product_operands]
-odb::dbBox_create $region [expr {round($corridor_left * $dbu)}] [expr {round($upper_y * $dbu)}] \
-    [expr {round($corridor_right * $dbu)}] [expr {round(($upper_y + $sum_height) * $dbu)}]
-set group [odb::dbGroup_create $region product_operands]
-set members 0
-foreach inst [$block getInsts] {
-    if {[regexp {^u_products\.held} [$inst getName]] && [[$inst getMaster] isSequential]} {
-        $group addInst $inst
-        incr members
-    }
-}
-utl::info FLW 907 "$members product operand registers held in the corridor"
+utl::info FLW 906 "$members readout port cells held in the corridor"

@@ -29,8 +29,10 @@ if {[llength $removed]} {
 }
 puts "port buffers removed: [llength $removed]"
 
-# Each of those inputs gets one buffer of its own at its pin instead, so that
-# no port meets logic directly and the net behind the buffer is repaired.
+# Each of those ports gets one buffer of its own at its pin instead, so that
+# no port meets logic directly and the net behind the buffer is repaired. An
+# output's buffer drives the port alone: the register behind it may also
+# feed the next one in its scan chain.
 set added 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set matched 0
@@ -39,7 +41,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
             set matched 1
         }
     }
-    if {!$matched || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    if {!$matched || [$bterm getNet] eq "NULL"} {
         continue
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -47,6 +49,23 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set block [ord::get_db_block]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)] ${name}_buffer]
+        set port_net [$bterm getNet]
+        set inner_net [odb::dbNet_create $block ${name}_unbuffered]
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner_net
+        }
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm X] connect $port_net
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set_dont_touch [get_cells ${name}_buffer]
+        incr added
+        continue
+    }
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(PORT_BUFFER_CELL) -location [list $x $y] \
         -buffer_name ${name}_buffer -net_name ${name}_buffered
     foreach iterm [[$bterm getNet] getITerms] {
