@@ -344,7 +344,10 @@ if {[dict get $counts "partially unannotated"] > 0} {
     fail "[dict get $counts "partially unannotated"] drivers with partial parasitics"
 }
 
-# Mean clock arrival at each level's registers, midway between early and late
+# Mean clock arrival at each level's registers, midway between early and
+# late. Registers that clk does not reach in this mode are left out, as the
+# clock check leaves them out: in func the APB registers behind the clock mux
+# see apb_clk, whose early arrival pulled the top's mean down by 0.03 ns.
 proc finite {value} {
     expr {[string is double -strict $value] && abs($value) < 1e9}
 }
@@ -353,6 +356,9 @@ set partition_arrivals {}
 foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro] || [string match *gcp* [get_property $cell ref_name]]} {
+        continue
+    }
+    if {[lsearch -exact [get_name [get_property $pin clocks]] clk] < 0} {
         continue
     }
     set late [get_property $pin arrival_max_rise]
