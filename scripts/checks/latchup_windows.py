@@ -28,6 +28,11 @@ SHAPE_VALUE = re.compile(r"^(polygon|box|edge-pair|edge|path|text): (.*)$", re.D
 RULE_COUNT_LINE = re.compile(r"^Rule (LU\.\w+): (\d+) error")
 DECK_END_LINE = "Number of DRC errors for maximum rule set"
 
+# klayout runs in sessions of its own, so that a timeout can end its whole
+# group, which also means they outlive this script unless it ends them.
+RUNNING = set()
+RUNNING_LOCK = threading.Lock()
+
 
 class CheckError(Exception):
     pass
@@ -157,9 +162,13 @@ def match_partitions(layout, top, outlines, master, size):
 
 # Region to check and the windows that cover it
 
-def plan_windows(layout, die_polygon, outlines, band, margin, core_size, area):
+def plan_windows(layout, die_polygon, extent, outlines, band, margin, core_size, area):
+    # Tie Activ of the edge rows overhangs the die by up to 0.15 um, so the
+    # layout's own extent is checked with the die.
     dbu = layout.dbu
     die = db.Region(die_polygon.to_itype(dbu))
+    die.insert(extent)
+    die.merge()
     partitions = db.Region()
     interiors = db.Region()
     band_dbu = round(band / dbu)
@@ -227,6 +236,8 @@ def run_window(klayout, deck, gds, name, folder, timeout):
     start = time.time()
     with open(log, "w") as log_file:
         process = subprocess.Popen(command, stdout=log_file, stderr=subprocess.STDOUT, start_new_session=True)
+        with RUNNING_LOCK:
+            RUNNING.add(process.pid)
         timed_out = False
         while True:
             pid, status, usage = os.wait4(process.pid, os.WNOHANG)
@@ -238,6 +249,8 @@ def run_window(klayout, deck, gds, name, folder, timeout):
                 pid, status, usage = os.wait4(process.pid, 0)
                 break
             time.sleep(1)
+        with RUNNING_LOCK:
+            RUNNING.discard(process.pid)
         process.returncode = os.waitstatus_to_exitcode(status)
     return {"seconds": time.time() - start, "memory": usage.ru_maxrss * 1024, "status": process.returncode,
             "timed_out": timed_out, "report": report, "log": log}
@@ -328,6 +341,17 @@ def read_window(result, name, core, dbu):
     return counted, near_edge, others
 
 
+def stop(signal_number, frame):
+    with RUNNING_LOCK:
+        for pid in RUNNING:
+            try:
+                os.killpg(pid, signal.SIGKILL)
+            except ProcessLookupError:
+                pass
+        print(f"FAIL: stopped by signal {signal_number}, {count(len(RUNNING), 'klayout run')} ended", flush=True)
+    os._exit(1)
+
+
 def duration(seconds):
     minutes, seconds = divmod(round(seconds), 60)
     hours, minutes = divmod(minutes, 60)
@@ -378,7 +402,8 @@ def main():
         for name, orient, outline in outlines:
             print(f"partition {name} {options.master} {orient} {box_text(outline)}")
 
-        plan = plan_windows(layout, die_polygon, outlines, options.band, options.margin, options.core, area)
+        print(f"layout extent {box_text(top.dbbox())}")
+        plan = plan_windows(layout, die_polygon, top.bbox(), outlines, options.band, options.margin, options.core, area)
         needed = plan["target"].bbox().enlarged(round(options.margin / dbu), round(options.margin / dbu))
         needed &= die_polygon.bbox().to_itype(dbu)
         if not top.bbox().contains(needed.p1) or not top.bbox().contains(needed.p2):
@@ -403,6 +428,8 @@ def main():
         print("FAIL: the window cores leave part of the spine and bands unchecked")
         return 1
 
+    signal.signal(signal.SIGTERM, stop)
+    signal.signal(signal.SIGINT, stop)
     folder = options.work.resolve() / "windows"
     folder.mkdir(parents=True, exist_ok=True)
     print_lock = threading.Lock()
