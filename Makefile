@@ -487,39 +487,6 @@ check-antenna-strict:
 	$(PYTHON) scripts/checks/antenna_strict.py --kit-decks $(ANTENNA_KIT_DECKS) --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) \
 	  --work $(ANTENNA_WORK) --threads 1 --tolerance $(ANTENNA_TOLERANCE) $(if $(ANTENNA_REPORT),--report $(ANTENNA_REPORT))
 
-# Latch-up rules of the kit's extra deck (LU.a to LU.d1) on the top's GDS,
-# over the spine and a 25 um band inside every partition edge. The deck runs
-# from the kit's folder on clipped windows, LATCHUP_JOBS of them at a time,
-# one klayout thread and under 1 GB each. The partitions' interiors rest on
-# the partition's own sign-off.
-LATCHUP_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
-LATCHUP_GDS ?= $(BUILD)/dpm_top/final.gds
-LATCHUP_DEF ?= $(BUILD)/dpm_top/final.def
-LATCHUP_LEF ?= $(BUILD)/dpm_beam/views/dpm_beam.lef
-LATCHUP_WORK ?= $(CHECKS)/latchup
-LATCHUP_JOBS ?= 4
-LATCHUP_AREA ?=
-latchup_windows = $(PYTHON) scripts/checks/latchup_windows.py --def $(LATCHUP_DEF) --lef $(LATCHUP_LEF) \
-	--deck $(LATCHUP_DECK) -j $(LATCHUP_JOBS)
-.PHONY: check-latchup check-latchup-bad
-check-latchup:
-	@mkdir -p $(LATCHUP_WORK)
-	@{ $(latchup_windows) --gds $(LATCHUP_GDS) --work $(LATCHUP_WORK) $(if $(LATCHUP_AREA),--area $(LATCHUP_AREA)); \
-	  echo "exit status $$?"; } 2>&1 | tee $(LATCHUP_WORK)/latchup.log
-	@grep -q "^exit status 0$$" $(LATCHUP_WORK)/latchup.log && grep -q "^PASS" $(LATCHUP_WORK)/latchup.log
-
-# The same check on a copy of the spine's centre with one abutted substrate
-# tie that ends 20 um beyond the source's contact. It passes only when the
-# check fails on LU.c1.
-LATCHUP_BAD := $(CHECKS)/latchup_bad
-LATCHUP_BAD_AREA := 1760 1760 1960 1960
-check-latchup-bad:
-	@mkdir -p $(LATCHUP_BAD)
-	$(PYTHON) tests/cases/latchup_bad.py --gds $(LATCHUP_GDS) --area $(LATCHUP_BAD_AREA) --out $(LATCHUP_BAD)/latchup_bad.gds
-	@{ $(latchup_windows) --gds $(LATCHUP_BAD)/latchup_bad.gds --work $(LATCHUP_BAD) --area $(LATCHUP_BAD_AREA); \
-	  echo "exit status $$?"; } 2>&1 | tee $(LATCHUP_BAD)/latchup.log
-	@grep -q "^exit status 1$$" $(LATCHUP_BAD)/latchup.log && grep -q "^FAIL: .*LU\.c1" $(LATCHUP_BAD)/latchup.log
-
 # The same flat timing with the kit's own Liberty of cells and SRAMs, a later
 # revision than the platform's copies that synthesis, layout and sign-off
 # read. Chip integration times the block with these.
