@@ -179,7 +179,7 @@ $(BUILD)/dpm_beam/abstract.stamp: $(BUILD)/dpm_beam/final.def FORCE
 $(BUILD)/dpm_beam/abstract.done: $(BUILD)/dpm_beam/abstract.stamp
 	mkdir -p $(BUILD)/dpm_beam/views
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" VIEW_NAME=dpm_beam \
-	VIEW_DIR=$(BUILD)/dpm_beam/views DB_IN=$(BEAM_RESULTS)/6_1_fill.odb \
+	VIEW_DIR=$(BUILD)/dpm_beam/views DB_IN=$(BEAM_RESULTS)/6_1_fill.odb CLOCK_FILE=$(BUILD)/dpm_beam/views/dpm_beam_$(corner).clock \
 	SDC_IN=constraints/dpm_beam/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	$(call run_pnr_script,flow/scripts/write_abstract.tcl,$(BUILD)/dpm_beam/views/$(corner).log) &&) true
 	cp $(BUILD)/dpm_beam/final.gds $(BUILD)/dpm_beam/views/dpm_beam.gds
@@ -240,6 +240,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_DB_dpm_beam = $(BEAM_RESULTS)/6_1_fill.odb
 HANDOFF_DB_dpm_top = $(TOP_RESULTS)/6_final.odb
 HANDOFF_MODES := func shift
+# The partition's mean clock insertion, which the top's balance reads. The
+# top's own file would miss the registers inside its partitions' views.
+CLOCK_FILE_dpm_beam = CLOCK_FILE=$(HANDOFF)/dpm_beam/dpm_beam_$(corner).clock
 # The hand-off's own script changes no layout stage's inputs.
 LATE_SCRIPTS += flow/scripts/write_lvs_netlist.tcl
 handoff_libs_dpm_beam = $(call corner_libs,$(1))
@@ -252,7 +255,7 @@ handoff-%:
 	rm -rf $(HANDOFF)/$*
 	mkdir -p $(HANDOFF)/$*/log
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call handoff_libs_$*,$(corner))" VIEW_NAME=$* \
-	VIEW_DIR=$(HANDOFF)/$* DB_IN=$(HANDOFF_DB_$*) SDC_IN=constraints/$*/func.sdc \
+	VIEW_DIR=$(HANDOFF)/$* DB_IN=$(HANDOFF_DB_$*) SDC_IN=constraints/$*/func.sdc $(CLOCK_FILE_$*) \
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	$(call run_pnr_script,flow/scripts/write_abstract.tcl,$(HANDOFF)/$*/log/view_$(corner).log) &&) true
 	mkdir -p $(HANDOFF)/$*/shift

@@ -33,37 +33,40 @@ write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) $::env(VI
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
 
 # Mean clock arrival at the registers and SRAMs, against the extremes that
-# the timing model keeps. The level above balances its own registers to the
-# mean, which sits below the middle of the extremes. The model's extremes
-# carry no derate, so neither do these.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-set early_values {}
-set late_values {}
-set middles {}
-foreach pin [all_registers -clock_pins] {
-    if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        continue
+# the timing model keeps, for a level without partitions of its own. The
+# level above balances its own registers to the mean, which sits below the
+# middle of the extremes. The model's extremes carry no derate, so neither
+# do these.
+if {[info exists ::env(CLOCK_FILE)]} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set early_values {}
+    set late_values {}
+    set middles {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
+            continue
+        }
+        lappend early_values $early
+        lappend late_values $late
+        lappend middles [expr {($early + $late) / 2}]
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
-        continue
+    if {![llength $middles]} {
+        utl::error FLW 940 "no clock arrivals at the registers of $::env(VIEW_NAME)"
     }
-    lappend early_values $early
-    lappend late_values $late
-    lappend middles [expr {($early + $late) / 2}]
+    set extremes [expr {([tcl::mathfunc::min {*}$early_values] + [tcl::mathfunc::max {*}$late_values]) / 2}]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    set file [open $::env(CLOCK_FILE) w]
+    puts $file "# Clock insertion of $::env(VIEW_NAME) at the $::env(VIEW_CORNER) corner, written by flow/scripts/write_abstract.tcl"
+    puts $file [format "sinks %d" [llength $middles]]
+    puts $file [format "earliest %.4f" [tcl::mathfunc::min {*}$early_values]]
+    puts $file [format "latest %.4f" [tcl::mathfunc::max {*}$late_values]]
+    puts $file [format "mean %.4f" $mean]
+    puts $file [format "mean_below_middle %.4f" [expr {$extremes - $mean}]]
+    close $file
 }
-if {![llength $middles]} {
-    utl::error FLW 940 "no clock arrivals at the registers of $::env(VIEW_NAME)"
-}
-set extremes [expr {([tcl::mathfunc::min {*}$early_values] + [tcl::mathfunc::max {*}$late_values]) / 2}]
-set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
-set file [open $::env(VIEW_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).clock w]
-puts $file "# Clock insertion of $::env(VIEW_NAME) at the $::env(VIEW_CORNER) corner, written by flow/scripts/write_abstract.tcl"
-puts $file [format "sinks %d" [llength $middles]]
-puts $file [format "earliest %.4f" [tcl::mathfunc::min {*}$early_values]]
-puts $file [format "latest %.4f" [tcl::mathfunc::max {*}$late_values]]
-puts $file [format "mean %.4f" $mean]
-puts $file [format "mean_below_middle %.4f" [expr {$extremes - $mean}]]
-close $file
