@@ -7,7 +7,7 @@ partitions and their 20 SRAMs inside. ``make handoff`` writes its views to
 ``build/handoff/dpm_top`` and the partition's to ``build/handoff/dpm_beam``
 (the partition's are needed only to rebuild or retime the top). What the
 ports do is specified in the interface specification (*QUIVER-DPM
-interface*), and the figures below come from run ``release-10``.
+interface*), and the figures below come from run ``release-12``.
 
 Views
 -----
@@ -46,6 +46,12 @@ Views
      - the block's constraints, one file for each mode and corner, as plain
        SDC: no sourced file, no inner pin, and every port delay a number
        counted from the clock edge at ``clk`` or ``apb_clk``
+
+The partition's hand-off also holds ``dpm_beam_slow.clock`` and the others:
+the clock insertion at its registers and SRAMs at each corner, earliest and
+latest as in its timing model's clock tree paths, and the mean, which lies
+0.024 ns (slow) and 0.008 ns (fast) below the middle of the two. The top's
+balance reads the mean from these files.
 
 The timing models are written without the port drivers that the block's
 own constraints assume (``sg13g2_buf_4``), since the level above drives the
@@ -102,12 +108,13 @@ Clocks and timing
 -----------------
 
 The core clock runs from the ``clk`` pin through the block's H-tree to
-every register. Its insertion delay is 3.01 ns at the slow corner and
-1.30 ns at the fast corner, with 0.28 and 0.13 ns of skew over both levels.
-Port budgets count from the mean clock arrival at the registers, midway
-between early and late: 2.76 ns at the slow corner and 1.17 ns at the fast
-one, the register nearest it being reached between 2.62 and 2.90 ns, and
-between 1.11 and 1.23 ns. A chip-level clock that reaches ``clk`` at time T
+every register. Its insertion delay is 2.57 ns at the slow corner and
+1.17 ns at the fast corner, with 0.31 and 0.16 ns of skew over both levels
+(late arrivals, ``make check-clock``). Port budgets count from the mean
+clock arrival at the registers, midway between early and late: 2.34 ns at
+the slow corner and 1.03 ns at the fast one, the register nearest it being
+reached between 2.23 and 2.46 ns, and between 0.98 and 1.08 ns. A
+chip-level clock that reaches ``clk`` at time T
 thus sees each port timed from T plus that arrival, and the hand-off SDC has
 it folded into its numbers (*Port budgets*, *From a budget to an SDC line*).
 
@@ -148,8 +155,8 @@ every input behind an ``sg13g2_buf_4``; the clock pins are behind the
 buffer in both runs, and every output sees 10 fF. It fails on a port that
 misses setup or hold, on a port left without a check that the constraints
 do not explain, and on a file that is missing or does not read. On the
-views of ``release-9``, whose layouts are those of ``release-10``, all
-eight runs pass (slack in ns):
+views of ``release-12`` (``make handoff`` on the same layouts), all eight
+runs pass (slack in ns):
 
 .. list-table::
    :header-rows: 1
@@ -160,52 +167,52 @@ eight runs pass (slack in ns):
      - Hold, inputs
      - Hold, outputs
    * - ``func`` slow, ideal
-     - 1.221 (``scan_en``)
-     - 1.506 (``lane_ready[0]``)
-     - 0.206 (``lane_data[230]``)
-     - 0.265 (``mom_data[15]``)
+     - 1.042 (``scan_en``)
+     - 0.812 (``lane_ready[3]``)
+     - 0.184 (``lane_data[134]``)
+     - 0.266 (``mom_data[30]``)
    * - ``func`` slow, buffer
-     - 0.909 (``lane_tag[25]``)
-     - 1.506 (``lane_ready[0]``)
-     - 0.413 (``apb_pwdata[6]``)
-     - 0.265 (``mom_data[15]``)
+     - 1.002 (``scan_en``)
+     - 0.812 (``lane_ready[3]``)
+     - 0.411 (``scan_in[1]``)
+     - 0.266 (``mom_data[30]``)
    * - ``func`` fast, ideal
-     - 2.277 (``lane_tag[25]``)
-     - 2.416 (``lane_ready[0]``)
-     - 0.056 (``lane_data[231]``)
-     - 0.081 (``mom_data[15]``)
+     - 2.540 (``lane_data[8]``)
+     - 2.076 (``lane_ready[3]``)
+     - 0.047 (``lane_data[219]``)
+     - 0.105 (``mom_data[30]``)
    * - ``func`` fast, buffer
-     - 2.106 (``lane_tag[25]``)
-     - 2.416 (``lane_ready[0]``)
-     - 0.107 (``apb_pwdata[6]``)
-     - 0.081 (``mom_data[15]``)
+     - 2.440 (``lane_tag[42]``)
+     - 2.076 (``lane_ready[3]``)
+     - 0.131 (``lane_data[62]``)
+     - 0.105 (``mom_data[30]``)
    * - ``shift`` slow, ideal
-     - 20.553 (``scan_in[17]``)
-     - 19.834 (``scan_out[5]``)
-     - 0.203 (``lane_data[230]``)
-     - 0.229 (``apb_prdata[30]``)
+     - 20.082 (``scan_in[8]``)
+     - 19.160 (``scan_out[5]``)
+     - 0.183 (``lane_data[134]``)
+     - 0.267 (``mom_data[30]``)
    * - ``shift`` slow, buffer
-     - 20.212 (``scan_in[18]``)
-     - 19.834 (``scan_out[5]``)
-     - 0.385 (``apb_pwdata[6]``)
-     - 0.229 (``apb_prdata[30]``)
+     - 19.756 (``scan_in[8]``)
+     - 19.160 (``scan_out[5]``)
+     - 0.381 (``apb_paddr[11]``)
+     - 0.267 (``mom_data[30]``)
    * - ``shift`` fast, ideal
-     - 22.334 (``scan_in[5]``)
-     - 22.011 (``scan_out[5]``)
-     - 0.055 (``lane_data[231]``)
-     - 0.057 (``apb_prdata[30]``)
+     - 22.245 (``scan_in[8]``)
+     - 21.805 (``scan_out[5]``)
+     - 0.035 (``apb_paddr[11]``)
+     - 0.105 (``mom_data[30]``)
    * - ``shift`` fast, buffer
-     - 22.209 (``scan_in[9]``)
-     - 22.011 (``scan_out[5]``)
-     - 0.097 (``apb_pwdata[6]``)
-     - 0.057 (``apb_prdata[30]``)
+     - 22.124 (``scan_in[8]``)
+     - 21.805 (``scan_out[5]``)
+     - 0.093 (``apb_pwdata[31]``)
+     - 0.105 (``mom_data[30]``)
 
-The least margin is hold at the lane inputs at the fast corner with an
-ideal edge: 0.056 ns in functional mode and 0.055 ns in scan shift. The
-top's minimum input delays keep 0.05 ns for an ideal edge, so a chip-level
-driver of any strength is covered. The least setup is at ``lane_tag[25]``
-behind a buffer and at ``scan_en``, on its way into the partitions, at the
-slow corner.
+The least margin is hold at the fast corner with an ideal edge: 0.047 ns at
+the lane inputs in functional mode and 0.035 ns at ``apb_paddr[11]`` in
+scan shift. The top's minimum input delays keep 0.05 ns for an ideal edge,
+so a chip-level driver of any strength is covered. The least setup is at
+``lane_ready[3]`` and at ``scan_en``, on its way into the partitions, at
+the slow corner.
 
 What the views do not show:
 

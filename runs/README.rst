@@ -322,6 +322,82 @@ Each run that decided something has a record beside this table.
      - n/a
      - 0 in every part but the latch-up part, unfinished after 2 h 40 min
      - as ``release-8``
+   * - ``top-forecast``, ``top-dual``, ``top-dual-buf4``, ``top-mean``,
+       ``top-ndr``, ``top-coarse``, ``top-routed-balance``
+     - the top routed from the placement of ``release-10`` while its clock
+       was balanced on delays that agree with extraction, to ``make
+       check-clock``, the hold share and sign-off's timing checks
+     - top +0.501 to +0.809
+     - 0
+     - top +0.035 to +0.079
+     - top tightest area 133% to 137%
+     - not run
+     - offset +0.043 to +0.127 ns slow, -0.014 to -0.051 ns fast; skew
+       0.309 to 0.508 ns slow; top hold cells 3.53% to 4.85%
+   * - ``beam-corridor-ports``
+     - seven partition layouts with different logic held in the corridor,
+       to sign-off's timing checks
+     - +0.251 to +1.193
+     - 0
+     - +0.052 to +0.064
+     - tightest area 117% to 137%
+     - not run
+     - hold cells 1.61% to 4.68%; one layout failed sign-off's
+       ``port_buffers`` check (14 readout ports without a buffer)
+   * - ``release-11``
+     - ``make signoff SIGNOFF_RUN_ARGS=--record`` on the layouts of
+       0888687: SIGNOFF PASS at both levels, every own check and flat
+       timing pass; renewed ``runs/signoff.csv``
+     - +1.181 / +0.898
+     - 0
+     - +0.063 / +0.082
+     - partition tightest area 119%, top 118%
+     - 0 at both levels (extra rules off)
+     - partition 356,891 um2 of cells; top 501,270 um2
+   * - ``release-12``
+     - ``make signoff SIGNOFF_RUN_ARGS=--release`` from a clean checkout of
+       10c29a2 with the lock compared: SIGNOFF PASS at both levels under the
+       release bar, every own check and flat timing pass (release 1.3)
+     - +1.181 / +0.898
+     - 0
+     - +0.063 / +0.082
+     - partition tightest area 119%, top 118%
+     - 0 at both levels (extra rules off)
+     - as ``release-11``, the same DEF files
+   * - ``latchup-release-10``, ``latchup-release-12``
+     - a stand-in while ``top-extra-drc-7`` was unfinished: the kit's
+       latch-up rules on 149 windows of the top's GDS over the spine and
+       the partition edges, four at a time (the script lived from aa7b72a
+       to 9692d4b)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no marker in the windows' cores on the GDS of release 1.2 (57 min)
+       and of release 1.3 (60 min); fails on a window with one over-long
+       abutted tie
+     - the GDS of release 1.2 and of release 1.3
+   * - ``top-extra-drc-7``
+     - the kit's extra rules on the top of ``release-10`` (the GDS of
+       release 1.2), from a scratch configuration with patience 60,
+       started at the start of the session and alone at first
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every part, the latch-up part included (10,300 s on one core);
+       ``drc`` passes with the extra rules in 10,904 s
+     - as ``release-10``
+   * - ``beam-extra-drc-5``, ``top-extra-drc-8``
+     - the same on the partition and the top of ``release-12`` (the GDS of
+       release 1.3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - running when this was written: the partition's finished parts 0,
+       its latch-up part and the top's main parts unfinished
+     - as ``release-12``
 
 In the ``release`` rows the figures are partition / top.
 
@@ -349,5 +425,9 @@ Records
 * ``2026-12-26-hold-cells.rst``: the hold cells of both levels at their
   causes, the trials and release 1.2 (runs ``release-8`` to
   ``release-10``), with the extra-rule runs on its GDS.
+* ``2026-12-26-release-1.3.rst``: the top's clock balanced on delays that
+  agree with extraction, the partition's corridor held by its port
+  registers, the wire off the tracks, the top's latch-up windows and
+  release 1.3 (runs ``release-11`` and ``release-12``).
 * ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
   Verilator only.
