@@ -7,7 +7,8 @@ partitions and their 20 SRAMs inside. ``make handoff`` writes its views to
 ``build/handoff/dpm_top`` and the partition's to ``build/handoff/dpm_beam``
 (the partition's are needed only to rebuild or retime the top). What the
 ports do is specified in the interface specification (*QUIVER-DPM
-interface*), and the figures below come from run ``release-12``.
+interface*), and the figures below come from run ``release-12``, a clean
+checkout of commit 10c29a2.
 
 Views
 -----
