@@ -343,9 +343,9 @@ top ``e0700755``), and ended::
 with every own check and the four flat timing runs passing
 (``runs/excerpts/release-12-signoff.txt``, ``release-12-htree.txt``).
 
-``make handoff``, ``make check-view-timing`` and ``make
-check-flat-timing-kit`` ran on the layouts of ``release-11``, which are
-those of ``release-12``, and passed.
+``make handoff``, ``make check-view-timing``, ``make check-flat-timing-kit``
+and ``make check-antenna-strict`` (no marker, 1,795 s) ran on the layouts
+of ``release-11``, which are those of ``release-12``, and passed.
 
 .. list-table:: Release 1.3 against release 1.2
    :header-rows: 1
