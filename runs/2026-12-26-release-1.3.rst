@@ -251,7 +251,9 @@ gave the least, 117% (119% in the released layout, whose output ports keep
 their nets' names). Opening a second passage by moving both SRAM columns
 36 um in from the east edge gave 137% and 119%. No holding reached the
 114% of release 1.1, so ``signoff/pending`` keeps the row with the best
-figure.
+figure. After the release, trial ``beam-pin-span`` spread the readout pins
+over 700 um of the east edge instead of 560 um: 118%, with one readout
+register driving 306 fF against the limit of 300 fF, so it was not taken.
 
 With the port registers in the corridor each readout port gets a buffer at
 its pin. The first trial of it left 14 ports without one, which sign-off's
@@ -282,6 +284,12 @@ a grid that misses the pins. The released partition still packs (25.6%);
 the released top's first routes overflowed by less and did not, and 0.1%
 of its wire lies off the tracks. How the global router's figure of what
 detailed routing can fill counts the packed pitch was not determined.
+
+After the release, trial ``top-tracks`` gave the top the partition's
+tracks, on the cells' grid. Its first global routes then overflowed enough
+for the packing (GRT-9013): 122% at the tightest area, 29.4% of the wire
+off the tracks, and setup +0.435 ns in sign-off's timing checks against
++0.898 ns. The platform's tracks stay.
 
 The top's own global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,5 +433,5 @@ What was not met or not checked
 * The aim of the routed balance (-0.02 ns) is a figure read off trials,
   not derived.
 * The top keeps the platform's routing tracks, whose pitches are
-  transposed against the LEF's; no layout with the partition's tracks was
-  tried at the top.
+  transposed against the LEF's; the partition's tracks gave the top a
+  worse route (trial ``top-tracks``).

@@ -398,6 +398,17 @@ Each run that decided something has a record beside this table.
      - running when this was written: the partition's finished parts 0,
        its latch-up part and the top's main parts unfinished
      - as ``release-12``
+   * - ``top-tracks``, ``beam-pin-span``
+     - after the release: the top with the partition's tracks on the
+       cells' grid; the partition with its readout pins over 700 um of the
+       east edge
+     - top +0.435; partition +0.706
+     - 0
+     - top +0.044; partition +0.055
+     - top tightest area 122%; partition 118%
+     - not run
+     - the partition failed sign-off's capacitance check (306 fF against
+       300 fF); neither taken
 
 In the ``release`` rows the figures are partition / top.
 
