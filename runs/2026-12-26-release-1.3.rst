@@ -331,9 +331,16 @@ command does not.
 
 On the GDS of release 1.3 the command's runs of both levels were started
 during this release, the partition's at 21:43 (``beam-extra-drc-5``) and
-the top's at 22:27 (``top-extra-drc-8``). When this was written the
-partition's finished parts had found no marker and its latch-up part was
-running, and the top's main parts were running.
+the top's at 22:27 (``top-extra-drc-8``). The partition's passed, the
+latch-up part in 10,607 s::
+
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  PASS  drc          3 of 3 items passed, 10810 s
+
+The top's main and extra parts but the latch-up part found no marker. Its
+latch-up part had run 2 h 10 min when the work was landed, against 2 h
+52 min on release 1.2, so the top of release 1.3 has no extra-rule verdict.
 
 Release 1.3
 -----------
@@ -429,7 +436,8 @@ What was not met or not checked
 
 * The partition's global route asks for 119%, over the 114% of release
   1.1 (``signoff/pending``).
-* The extra rules on the GDS of release 1.3: see the latch-up section.
+* The top of release 1.3 has no verdict under the kit's extra rules: its
+  latch-up part was still running at landing.
 * The aim of the routed balance (-0.02 ns) is a figure read off trials,
   not derived.
 * The top keeps the platform's routing tracks, whose pitches are

@@ -395,8 +395,9 @@ Each run that decided something has a record beside this table.
      - n/a
      - n/a
      - n/a
-     - running when this was written: the partition's finished parts 0,
-       its latch-up part and the top's main parts unfinished
+     - partition: 0 in every part, the latch-up part included (10,607 s),
+       ``drc`` passes in 10,810 s; top: 0 in every finished part, the
+       latch-up part unfinished after 2 h 10 min at landing
      - as ``release-12``
    * - ``top-tracks``, ``beam-pin-span``
      - after the release: the top with the partition's tracks on the
