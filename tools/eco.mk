@@ -1,0 +1,43 @@
+# Tool commands of the calibration ECO, included by the top Makefile
+
+# Synthesis of the patched RTL, with the release's script and settings:
+# $(1) output folder, $(2) sources
+define eco_synthesize
+	mkdir -p $(1)
+	SYNTH_TOP=dpm_top SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_SOURCES="$(2)" \
+	SYNTH_BLACKBOXES=dpm_beam SYNTH_SDC=$(PROJECT)/constraints/dpm_top/func.sdc SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+	grep -E "FLOW-040" $(1)/synth.log | tail -1
+endef
+
+# One ECO script in laypnr: $(1) script, $(2) log
+define eco_script
+	$(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(1) > $(2) 2>&1 || (grep -E "^eco:|Error|FAIL" $(2) | tail -20; exit 1)
+endef
+
+# Route of the listed nets with every other net held. Where laypnr's router
+# finds no access point on a pin (DRT-0073, each pin named by DRT-0074) or
+# ends with violations, the held nets next to those places join the list and
+# the route runs again: $(1) folder holding in.def and nets.txt
+define eco_route
+	@export LEFS="$(ECO_LEFS)" PROJECT_DIR=$(PROJECT); for round in 1 2 3 4 5 6; do \
+	  if DEF_IN=$(1)/in.def NETS_FILE=$(1)/nets.txt START_DEF=$(ECO_START_DEF) DEF_OUT=$(1)/scratch.def THREADS=$(TOP_THREADS) \
+	    $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(PROJECT)/flow/eco/route_changed.tcl > $(1)/route_$$round.log 2>&1; then \
+	    grep "^route_changed:" $(1)/route_$$round.log; exit 0; fi; \
+	  { grep -o "No access point for [^ ]*" $(1)/route_$$round.log | awk '{print $$5}' | sort -u; \
+	    if grep -q "detailed route left" $(1)/route_$$round.log; then \
+	      sed -n 's/.*bbox = (\([0-9.]*\), \([0-9.]*\)) - (\([0-9.]*\), \([0-9.]*\)).*/\1 \2 \3 \4/p' $(1)/scratch.drc.rpt; fi; } > $(1)/places.txt; \
+	  if [ ! -s $(1)/places.txt ]; then grep -E "FAIL|ERROR|Error" $(1)/route_$$round.log | tail -5; exit 1; fi; \
+	  echo "route round $$round: $$(wc -l < $(1)/places.txt) places without a way"; \
+	  DEF_IN=$(1)/in.def PLACES_FILE=$(1)/places.txt MARGIN=$$((round * 1000)) NETS_FILE=$(1)/nets.txt \
+	    BLOCKERS_OUT=$(1)/blockers.txt DEF_OUT=$(1)/in.def \
+	    $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(PROJECT)/flow/eco/unblock.tcl > $(1)/unblock_$$round.log 2>&1 \
+	    || { tail -3 $(1)/unblock_$$round.log; exit 1; }; \
+	done; echo "the route did not close in six rounds"; exit 1
+endef
+
+# Final report and GDS of the ECO top in the flow's own stages
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) PROJECT=$(PROJECT) WORK_HOME=$(ECO) \
+	DESIGN_CONFIG=$(PROJECT)/flow/eco/config.mk FLOW_VARIANT=cal
