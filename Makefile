@@ -239,6 +239,12 @@ dpm_top-gds: $(BUILD)/dpm_top/final.gds ;
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DB_dpm_beam = $(BEAM_RESULTS)/6_1_fill.odb
 HANDOFF_DB_dpm_top = $(TOP_RESULTS)/6_final.odb
+HANDOFF_LVS_DB_dpm_beam = $(BEAM_RESULTS)/6_final.odb
+HANDOFF_LVS_DB_dpm_top = $(TOP_RESULTS)/6_final.odb
+HANDOFF_NETLIST_dpm_beam = $(BEAM_RESULTS)/6_final.v
+HANDOFF_NETLIST_dpm_top = $(TOP_RESULTS)/6_final.v
+HANDOFF_GDS_dpm_beam = $(BUILD)/dpm_beam/final.gds
+HANDOFF_GDS_dpm_top = $(BUILD)/dpm_top/final.gds
 HANDOFF_MODES := func shift
 # The partition's mean clock insertion, which the top's balance reads. The
 # top's own file would miss the registers inside its partitions' views.
@@ -248,7 +254,7 @@ LATE_SCRIPTS += flow/scripts/write_lvs_netlist.tcl
 handoff_libs_dpm_beam = $(call corner_libs,$(1))
 handoff_libs_dpm_top = $(call corner_libs,$(1)) $(BUILD)/dpm_beam/views/dpm_beam_$(1).lib
 .PHONY: handoff
-handoff: handoff-dpm_beam handoff-dpm_top
+handoff: handoff-dpm_beam handoff-dpm_top eco-handoff
 handoff-dpm_beam: $(BUILD)/dpm_beam/abstract.done
 handoff-dpm_top: $(BUILD)/dpm_top/final.gds $(BUILD)/dpm_beam/abstract.done
 handoff-%:
@@ -270,10 +276,10 @@ handoff-%:
 	SDC_IN=constraints/$*/$(mode).sdc SDC_OUT=$(HANDOFF)/$*/$*_$(mode)_$(corner).sdc \
 	$(call run_pnr_script,flow/scripts/write_sdc.tcl,$(HANDOFF)/$*/log/sdc_$(mode)_$(corner).log) &&)) true
 	rm -f $(HANDOFF)/$*/view_*.sdc
-	DB_IN=$(call results,$*)/6_final.odb NETLIST_OUT=$(HANDOFF)/$*/$*_lvs.v \
+	DB_IN=$(HANDOFF_LVS_DB_$*) NETLIST_OUT=$(HANDOFF)/$*/$*_lvs.v \
 	$(call run_pnr_script,flow/scripts/write_lvs_netlist.tcl,$(HANDOFF)/$*/log/lvs_netlist.log)
-	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
-	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
+	cp $(HANDOFF_NETLIST_$*) $(HANDOFF)/$*/$*.v
+	cp $(HANDOFF_GDS_$*) $(HANDOFF)/$*/$*.gds
 	ls $(HANDOFF)/$*
 
 # Timing of the top from its hand-off views alone, as a chip integrator
@@ -348,6 +354,186 @@ check-floorplan: $(BUILD)/dpm_beam/placed.def
 	DEF_IN=$(BUILD)/dpm_beam/placed.def FLOORPLAN_DEF_IN=$(BUILD)/dpm_beam/floorplan.def \
 	LEFS="$(LEFS_dpm_beam)" CONFIG=flow/dpm_beam/config.mk \
 	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Release 1.4: calibration offsets by a functional ECO on the routed top of
+# release 1.3. The RTL and test changes are patches in eco/, applied to a
+# copy in build/eco/src, so that the release's own sources and stages stay
+# as they are. Every ECO stage reads the release's database.
+include tools/eco.mk
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_RESULTS := $(ECO)/results/$(PLATFORM)/dpm_top/cal
+ECO_START_DB = $(TOP_RESULTS)/6_final.odb
+ECO_START_DEF = $(BUILD)/dpm_top/final.def
+# The routed top of run release-12, which the ECO starts from
+ECO_START_DEF_MD5 := e07007556349b2f24d5a4b5284b07dc9
+ECO_PATCHES := eco/rtl.patch eco/test.patch
+ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/README.rst) model/dpm_model.py doc/interface.rst doc/plan.rst
+RTL_eco = $(addprefix $(ECO_SRC)/,$(call design_files,designs/dpm_top.json))
+ECO_LEFS = $(LEFS_dpm_top)
+ECO_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BUILD)/dpm_beam/views/dpm_beam_slow.lib
+ECO_SCRIPTS := $(wildcard flow/eco/*.tcl flow/eco/*.py) flow/eco/config.mk tools/eco.mk tools/eco_checks.tcl
+
+# Patched copy of the sources
+$(ECO)/src.stamp: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(ECO_COPIED),)
+
+$(ECO_SRC)/applied: $(ECO)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/doc
+	cp -r rtl tb model $(ECO_SRC)/
+	cp doc/interface.rst doc/plan.rst $(ECO_SRC)/doc/
+	$(foreach patch,$(ECO_PATCHES),patch -p0 --quiet -d $(ECO_SRC) < $(patch) &&) true
+	touch $@
+
+# Synthesis of the patched RTL
+$(ECO)/synth.stamp: $(ECO_SRC)/applied FORCE
+	$(call stamp,$@,$(RTL_eco) constraints/dpm_top/func.sdc tools/synth.tcl tools/eco.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(THREADS))
+
+$(ECO)/synth/netlist.v: $(ECO)/synth.stamp
+	$(call eco_synthesize,$(ECO)/synth,$(RTL_eco))
+
+# The registers that the patch adds or changes, and their cones
+$(ECO)/edits.stamp: $(ECO)/synth/netlist.v $(BUILD)/dpm_top/final.def FORCE
+	$(call stamp,$@,$< $(TOP_RESULTS)/6_final.v $(ECO_START_DEF) flow/eco/cone_diff.py,)
+
+$(ECO)/edits.tcl: $(ECO)/edits.stamp
+	echo "$(ECO_START_DEF_MD5)  $(ECO_START_DEF)" | md5sum --check --quiet
+	$(PYTHON) flow/eco/cone_diff.py --old $(TOP_RESULTS)/6_final.v --new $(ECO)/synth/netlist.v \
+	  --start-def $(ECO_START_DEF) --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $@ > $(ECO)/edits.log
+	grep cone_diff $(ECO)/edits.log
+
+# Patch, placement, clocks, scan and spares on the release's database
+ECO_PATCH = $(ECO)/patch
+$(ECO)/patch.stamp: $(ECO)/edits.tcl FORCE
+	$(call stamp,$@,$< $(ECO_START_DB) $(TOP_RESULTS)/6_final.spef $(ECO_SCRIPTS) eco/held_nets.txt constraints/dpm_top/func.sdc $(VIEWS_dpm_top),$(ECO_LIBS))
+
+$(ECO_PATCH)/patched.def: $(ECO)/patch.stamp
+	rm -rf $(ECO_PATCH) && mkdir -p $(ECO_PATCH)
+	PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) START_DB=$(ECO_START_DB) EDITS=$(ECO)/edits.tcl \
+	LIBS="$(ECO_LIBS)" SDC=constraints/dpm_top/func.sdc FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" SCAN_CHAINS=4 \
+	SINK_REACH=$(ECO_SINK_REACH) ACCESS_ROUNDS=$(ECO_ACCESS_ROUNDS) HELD_NETS=$(ECO_HELD_NETS) \
+	START_SPEF=$(TOP_RESULTS)/6_final.spef ATTACH_SLACK=$(ECO_ATTACH_SLACK) SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	PARTITION_BAND=$(ECO_PARTITION_BAND) PIN_MARGIN=$(ECO_PIN_MARGIN) SPARE_REACH=$(ECO_SPARE_REACH) \
+	ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) BLOCKERS_OUT=$(ECO_PATCH)/blockers.txt SPARES_OUT=$(ECO_PATCH)/spares.txt \
+	ADDED_OUT=$(ECO_PATCH)/added.txt NETS_OUT=$(ECO_PATCH)/nets.txt NETLIST_OUT=$(ECO_PATCH)/netlist.v \
+	DB_OUT=$(ECO_PATCH)/patched.odb DEF_OUT=$(ECO_PATCH)/patched.def.new \
+	$(call eco_script,flow/eco/patch.tcl,$(ECO_PATCH)/patch.log)
+	grep -E "^eco: [0-9]|^eco: (top|start|fillers)" $(ECO_PATCH)/patch.log
+	mv $(ECO_PATCH)/patched.def.new $@
+
+# Settings of the patch, derived in the floorplan notes
+ECO_SINK_REACH := 100000
+ECO_ACCESS_ROUNDS := 3
+ECO_PARTITION_BAND := 10000
+ECO_PIN_MARGIN := 150
+ECO_SPARE_REACH := 130000
+ECO_PLACE_DENSITY := 0.7
+ECO_HELD_NETS := eco/held_nets.txt
+ECO_ATTACH_SLACK := 0.5
+ECO_SETUP_MARGIN := 0.3
+ECO_ROUTE_ADJUSTMENT := 0.3
+
+# Route of the new and changed nets, every other wire held, then the
+# read-back of the spliced DEF: $(1) folder holding in.def and nets.txt
+define eco_route_and_splice
+	$(call eco_route,$(1))
+	$(PYTHON) flow/eco/splice_nets.py $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	  $(1)/in.def $(1)/scratch.def $(1)/nets.txt $(1)/spliced.def
+	LEFS="$(ECO_LEFS)" ECO_CHECKS_TCL=$(PROJECT)/tools/eco_checks.tcl DEF_IN=$(1)/in.def \
+	FINAL_DEF=$(1)/spliced.def NETS_FILE=$(1)/nets.txt THREADS=$(TOP_THREADS) \
+	$(call eco_script,flow/eco/check_final.tcl,$(1)/check.log)
+	grep "^check_final" $(1)/check.log
+	mv $(1)/spliced.def $(1)/routed.def
+endef
+
+# Database, final report and parasitics of a routed ECO DEF: $(1) DEF
+define eco_report
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	LEFS="$(ECO_LEFS)" DEF_IN=$(1) DB_OUT=$(ECO_RESULTS)/6_1_fill.odb $(call eco_script,flow/eco/to_db.tcl,$(ECO)/to_db.log)
+	$(ECO_FLOW) do-6_final.sdc do-6_report > $(ECO)/final_report.log 2>&1 || (tail -20 $(ECO)/final_report.log; exit 1)
+endef
+
+ECO_ROUTE = $(ECO)/route
+$(ECO_ROUTE)/routed.def: $(ECO_PATCH)/patched.def
+	rm -rf $(ECO_ROUTE) && mkdir -p $(ECO_ROUTE)
+	cp $(ECO_PATCH)/patched.def $(ECO_ROUTE)/in.def
+	cp $(ECO_PATCH)/nets.txt $(ECO_PATCH)/blockers.txt $(ECO_ROUTE)/
+	$(call eco_route_and_splice,$(ECO_ROUTE))
+
+# Hold at the ends that the patch touched, on the routed layout's
+# parasitics, and the route of the delay cells' nets
+ECO_HOLD = $(ECO)/hold
+ECO_FAST_LIBS = $(call corner_libs,fast) $(BUILD)/dpm_beam/views/dpm_beam_fast.lib
+ECO_SLOW_LIBS = $(call corner_libs,slow) $(BUILD)/dpm_beam/views/dpm_beam_slow.lib
+ECO_HOLD_MARGIN := 0.08
+ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
+$(ECO_HOLD)/routed.def: $(ECO_ROUTE)/routed.def
+	rm -rf $(ECO_HOLD) && mkdir -p $(ECO_HOLD)
+	$(call eco_report,$<)
+	PROJECT_DIR=$(PROJECT) DB_IN=$(ECO_RESULTS)/6_1_fill.odb SPEF=$(ECO_RESULTS)/6_final.spef \
+	LIBS_SLOW="$(ECO_SLOW_LIBS)" LIBS_FAST="$(ECO_FAST_LIBS)" SDC=constraints/dpm_top/func.sdc \
+	NETS_FILE=$(ECO_ROUTE)/nets.txt ADDED_FILE=$(ECO_PATCH)/added.txt HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_ROUNDS=4 \
+	HOLD_CELL=$(ECO_HOLD_CELL) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" NETS_OUT=$(ECO_HOLD)/nets.txt DEF_OUT=$(ECO_HOLD)/in.def \
+	$(call eco_script,flow/eco/hold.tcl,$(ECO_HOLD)/hold.log)
+	grep -E "^eco: (hold|[0-9])" $(ECO_HOLD)/hold.log
+	if [ -s $(ECO_HOLD)/nets.txt ]; then \
+	  $(MAKE) --no-print-directory ECO_ROUTE_FOLDER=$(ECO_HOLD) eco-route-folder; \
+	else cp $< $@; fi
+
+.PHONY: eco-route-folder
+eco-route-folder:
+	$(call eco_route_and_splice,$(ECO_ROUTE_FOLDER))
+
+# Final report, netlist, parasitics and GDS of the ECO top
+# The [frozen] table follows from the start and final DEF. It is committed,
+# since the sign-off configuration includes it, and must equal this one.
+$(ECO)/final.def: $(ECO_HOLD)/routed.def
+	$(call eco_report,$<)
+	$(PYTHON) flow/eco/frozen_table.py --start $(ECO_START_DEF) --final $(ECO_RESULTS)/6_final.def \
+	  --start-name build/dpm_top/final.def --out $(ECO)/frozen.toml
+	cmp $(ECO)/frozen.toml eco/frozen.toml \
+	  || { echo "eco/frozen.toml differs from the ECO's own: $(ECO)/frozen.toml"; exit 1; }
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO)/final.gds: $(ECO)/final.def $(BEAM_GDS)
+	$(ECO_FLOW) PARTITION_GDS=$(BEAM_GDS) do-gds > $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; exit 1)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(ECO)/routed.png: $(ECO)/final.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_dpm_top)" DEF_IN=$< IMAGE_OUT=$@ \
+	$(OPENROAD) -exit -no_init flow/scripts/save_image.tcl > $(ECO)/routed_image.log 2>&1
+
+.PHONY: eco-source eco eco-gds eco-checks
+eco-source: $(ECO_SRC)/applied
+eco: $(ECO)/final.def $(ECO)/routed.png
+eco-gds: $(ECO)/final.gds
+
+# The project's own checks on the ECO top, beside the release's
+ECO_CHECK_VARS = CHECKS=$(ECO)/checks CHECK_DEF_dpm_top=$(ECO)/final.def \
+	CLOCK_NETLIST_dpm_top=$(ECO_RESULTS)/6_final.v CLOCK_SPEF_dpm_top=$(ECO_RESULTS)/6_final.spef \
+	CONTROL_X_SOURCES="$(RTL_eco)" FLAT=$(ECO)/flat FLAT_KIT=$(ECO)/flat_kit FLAT_OUT_dpm_top=$(BUILD)/signoff/dpm_top-cal
+eco-checks: eco-source
+	$(MAKE) --no-print-directory -k checks check-flat-timing $(ECO_CHECK_VARS)
+
+# The released testbench, unchanged, on the patched RTL with the offsets at
+# reset
+.PHONY: eco-released-bench
+eco-released-bench: eco-source
+	$(call eco_released_bench,$(ECO)/released_bench,$(RTL_eco))
+
+# Hand-off of the ECO top, and its timing from those views alone
+ECO_HANDOFF_VARS = HANDOFF=$(ECO)/handoff HANDOFF_DB_dpm_top=$(ECO_RESULTS)/6_final.odb \
+	HANDOFF_LVS_DB_dpm_top=$(ECO_RESULTS)/6_final.odb HANDOFF_NETLIST_dpm_top=$(ECO_RESULTS)/6_final.v \
+	HANDOFF_GDS_dpm_top=$(ECO)/final.gds
+.PHONY: eco-handoff eco-check-view-timing
+eco-handoff: $(ECO)/final.gds
+	$(MAKE) --no-print-directory handoff-dpm_top $(ECO_HANDOFF_VARS)
+
+eco-check-view-timing:
+	$(MAKE) --no-print-directory check-view-timing VIEW_DIR=$(ECO)/handoff/dpm_top VIEW_TIMING=$(ECO)/checks/view_timing
 
 # Own checks
 # They read the latest layout that the flow wrote and start no stage of it.
@@ -517,15 +703,16 @@ check-flat-timing-kit-%:
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 .PHONY: signoff
-signoff: dpm_beam-final dpm_beam-views dpm_top-route dpm_top-gds
+signoff: dpm_beam-final dpm_beam-views dpm_top-route dpm_top-gds eco eco-gds
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; for level in dpm_beam dpm_top; do \
+	@status=0; for level in dpm_beam dpm_top dpm_top-cal; do \
 	  echo "sign-off of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
 	  grep -E "^(FAIL|OPEN|SIGNOFF)" $(SIGNOFF_LOGS)/$$level.log; \
 	  grep -qE "^SIGNOFF (PASS|OPEN)" $(SIGNOFF_LOGS)/$$level.log || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Continuous integration: bench, coverage and mutants at both levels, the partition's
@@ -536,8 +723,9 @@ SIGNOFF ?= signoff
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 
-ci-function:
+ci-function: eco-source
 	$(SIGNOFF) run signoff/dpm_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/dpm_top
+	$(SIGNOFF) run signoff/dpm_top-cal.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/dpm_top-cal
 	$(SIGNOFF) run signoff/dpm_beam.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/dpm_beam
 
 ci-flow: check-floorplan dpm_beam-equiv

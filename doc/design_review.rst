@@ -247,3 +247,59 @@ then changed as below and routed (run ``beam-corridor``).
        buffer sits at the pin, and sign-off holds these pins to the
        constraints' 64 fF.
      - sign-off ``electrical`` (macro pins listed)
+
+Review of the calibration ECO
+-----------------------------
+
+The plan for release 1.4 (calibration offsets added to the routed top by a
+functional ECO) was reviewed once, from the requirements, the plan, the
+specification and the released RTL. The patched bench runs are those of the
+ECO's testbench (``eco/test.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Beam 0 alone, N = 4, G = 16, with ``mom_ready`` held low: dwell B's
+       gate 0 reloads the held copy while A's gates 14 and 15 are still in
+       the moment unit, and an offset applied in the output stage reaches
+       them. A subtraction after the weak-gate fill also turns 0x8000 into
+       0x8001.
+     - high
+     - The offsets are read from the held copy at step 3 with the threshold
+       and travel with the gate; ZDR and PhiDP are corrected ahead of the
+       weak-gate fill, which replaces them.
+     - bench ``test=calibration_write`` (the case itself, five kinds of
+       write, and a write swept over 76 points of a readout),
+       ``test=calibration`` (weak gates with offsets), every word checked
+       for 0x8000 in all six fields or none; the released bench unchanged
+       on the patched RTL
+   * - E2
+     - An incremental route moves neighbours and the clock trunk whatever
+       their wire type, so the frozen TopMetal1 wiring and the tap arrivals
+       would not survive.
+     - high
+     - Only new and changed nets are routed, on Metal2 to Metal5, in a
+       scratch session where every other net is special wiring; their wire
+       is spliced into the patched DEF. The patch and the route stop on a
+       net to reroute that has TopMetal1 or TopMetal2 wire, and on a net
+       with a non-default rule.
+     - sign-off ``frozen`` of ``dpm_top-cal`` on TopMetal1 and TopMetal2,
+       its ``nets_rerouted`` figure, and ``make check-clock`` on the ECO
+       top against release 1.3's tap arrivals
+   * - E3
+     - A new clock gate on a leaf is one gate delay late against 41 ps of
+       skew margin, and spare flip-flops left for a tree builder that
+       never runs float.
+     - medium
+     - No clock gate is added: the held copies sit on the per-beam copy
+       gates' trees and the other new registers on the nearest leaves.
+       Spare flip-flops have every input tied, the clock pin too.
+     - ``make check-clock`` (skew and offset) on the ECO top, and the
+       [frozen] clock-tree exceptions

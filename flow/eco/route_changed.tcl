@@ -1,0 +1,253 @@
+# Listed nets of a patched top routed on Metal2..Metal5, every other wire held
+
+proc fail {message} {
+  puts stderr "route_changed: FAIL: $message"
+  exit 1
+}
+
+proc note {message} {
+  puts "route_changed: $message"
+}
+
+source [file join [file dirname [info script]] route_common.tcl]
+
+foreach name {LEFS DEF_IN NETS_FILE START_DEF DEF_OUT THREADS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "environment variable $name is not set"
+  }
+}
+foreach name {DEF_IN NETS_FILE START_DEF} {
+  if {![file readable $::env($name)]} {
+    fail "$name $::env($name) can't be read"
+  }
+}
+set start_time [clock milliseconds]
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+set tech [[ord::get_db] getTech]
+set lowest_level [[$tech findLayer Metal2] getRoutingLevel]
+set highest_level [[$tech findLayer Metal5] getRoutingLevel]
+set frozen_level [[$tech findLayer TopMetal1] getRoutingLevel]
+
+# nets to route
+set routed_names {}
+set channel [open $::env(NETS_FILE) r]
+while {[gets $channel line] >= 0} {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[info exists listed($line)]} {
+    continue
+  }
+  set listed($line) 1
+  lappend routed_names $line
+}
+close $channel
+if {[llength $routed_names] == 0} {
+  fail "$::env(NETS_FILE) lists no net"
+}
+note "[llength $routed_names] nets to route"
+
+# release wiring of the listed nets
+read_def $::env(START_DEF)
+set block [ord::get_db_block]
+set new_nets 0
+set release_length 0
+set frozen {}
+foreach name $routed_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    incr new_nets
+    continue
+  }
+  if {[$net isSpecial]} {
+    fail "net $name is a special net in $::env(START_DEF)"
+  }
+  set levels [wire_levels $net]
+  if {($levels ne "" && max([lindex $levels 1], [lindex $levels 3]) >= $frozen_level)
+      || [swire_levels $net] >= $frozen_level} {
+    lappend frozen $name
+  }
+  set release_of($name) [wire_length $net]
+  set release_length [expr {$release_length + $release_of($name)}]
+}
+if {[llength $frozen] > 0} {
+  foreach name $frozen {
+    puts stderr "route_changed: $name has wiring on TopMetal1 or above in $::env(START_DEF)"
+  }
+  fail "[llength $frozen] listed nets have TopMetal1 or TopMetal2 wiring in the\
+        release layout; that wiring is frozen and can't be rerouted on Metal2..Metal5"
+}
+note "release length of the listed nets [format %.1f [expr {$release_length / 1000.0}]] um,\
+      $new_nets listed nets are new"
+
+# The database holds one block only, so the release block goes before the
+# patched one is read.
+odb::dbBlock_destroy $block
+read_def $::env(DEF_IN)
+set block [ord::get_db_block]
+set instance_count [llength [$block getInsts]]
+
+# listed nets unwired in the patched layout
+set routed_nets {}
+foreach name $routed_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "listed net $name is not in $::env(DEF_IN)"
+  }
+  if {[$net isSpecial]} {
+    fail "listed net $name is a special net in $::env(DEF_IN)"
+  }
+  if {[$net getWire] ne "NULL" || [llength [$net getSWires]] > 0} {
+    fail "listed net $name still has wiring in $::env(DEF_IN)"
+  }
+  # The H-tree's arms run on Metal5 under their own rule and stay as built
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    fail "listed net $name carries the non-default rule [[$net getNonDefaultRule] getName]"
+  }
+  lappend routed_nets $net
+}
+
+# held nets to special wiring
+# Special nets are only obstacles to the global and detailed router; a wire
+# of a plain net, even FIXED, is loaded and may be moved to make way. Each
+# held net's own wire is detached while the routers run, since one next to
+# its special copy counts as a short, and attached again before the DEF is
+# written, so that it comes out as it came in.
+set held {}
+set held_shapes 0
+set unwired {}
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [info exists listed([$net getName])]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[$net getITermCount] + [$net getBTermCount] > 1} {
+      fail "net [$net getName] has no wiring in $::env(DEF_IN) and is not listed"
+    }
+    $net setSpecial
+    lappend unwired $net
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set origin [$via getBBox]
+      set x [expr {[$shape xMin] - [$origin xMin]}]
+      set y [expr {[$shape yMin] - [$origin yMin]}]
+      set box [odb::dbSBox_create $swire $via $x $y NONE]
+    } else {
+      set box [odb::dbSBox_create $swire [$shape getTechLayer] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE]
+    }
+    if {[$box xMin] != [$shape xMin] || [$box yMin] != [$shape yMin]
+        || [$box xMax] != [$shape xMax] || [$box yMax] != [$shape yMax]} {
+      fail "special copy of a shape of net [$net getName] lies elsewhere"
+    }
+    incr held_shapes
+  }
+  $wire detach
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
+  }
+  lappend held [list $net $swire $wire]
+}
+note "held [llength $held] nets as special wiring ($held_shapes shapes),\
+      [llength $unwired] nets with fewer than two pins left out"
+set prepare_time [clock milliseconds]
+
+# route
+set_thread_count $::env(THREADS)
+set_routing_layers -signal Metal2-Metal5
+if {[info exists ::env(ROUTE_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment Metal2-Metal5 $::env(ROUTE_ADJUSTMENT)
+}
+global_route -allow_congestion -verbose
+set global_time [clock milliseconds]
+
+set drc_report [file rootname $::env(DEF_OUT)].drc.rpt
+file delete -force $drc_report
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -output_drc $drc_report -verbose 1
+set detailed_time [clock milliseconds]
+
+# result
+if {![file exists $drc_report]} {
+  fail "detailed route wrote no violation report"
+}
+set violations [count_report_violations $drc_report]
+note "detailed route violations: $violations"
+if {$violations > 0} {
+  fail "detailed route left $violations violations, listed in $drc_report"
+}
+if {[llength [$block getInsts]] != $instance_count} {
+  fail "routing changed the instance count from $instance_count to [llength [$block getInsts]]"
+}
+
+set routed_length 0
+set lengths [open [file rootname $::env(DEF_OUT)].lengths.txt w]
+puts $lengths "# net release_um routed_um"
+foreach net $routed_nets {
+  set levels [wire_levels $net]
+  if {$levels eq ""} {
+    fail "listed net [$net getName] has no wiring after detailed route"
+  }
+  lassign $levels wire_low wire_high via_low via_high
+  if {$wire_low < $lowest_level || $wire_high > $highest_level
+      || $via_low < $lowest_level - 1 || $via_high > $highest_level} {
+    fail "listed net [$net getName] has wiring outside Metal2..Metal5, or vias beyond Via1..Via4"
+  }
+  set length [wire_length $net]
+  set routed_length [expr {$routed_length + $length}]
+  set release "new"
+  if {[info exists release_of([$net getName])]} {
+    set release [format %.2f [expr {$release_of([$net getName]) / 1000.0}]]
+  }
+  puts $lengths "[$net getName] $release [format %.2f [expr {$length / 1000.0}]]"
+}
+close $lengths
+note "routed length of the listed nets [format %.1f [expr {$routed_length / 1000.0}]] um"
+
+# held nets back to plain nets
+# Some release patches are odd in both directions and can't be written as
+# special wiring, so the copies go and the own wires come back.
+set kept_shapes 0
+foreach entry $held {
+  lassign $entry net swire wire
+  incr kept_shapes [llength [$swire getWires]]
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  foreach iterm [$net getITerms] {
+    $iterm clearSpecial
+  }
+  if {[$net getWire] ne "NULL"} {
+    fail "held net [$net getName] got a wire from the router"
+  }
+  $wire attach $net
+}
+foreach net $unwired {
+  $net clearSpecial
+}
+if {$kept_shapes != $held_shapes} {
+  fail "the held special wiring went from $held_shapes to $kept_shapes shapes"
+}
+
+write_def $::env(DEF_OUT)
+set end_time [clock milliseconds]
+note [format "time: read and hold %.1f s, global route %.1f s, detailed route %.1f s, total %.1f s" \
+  [expr {($prepare_time - $start_time) / 1000.0}] \
+  [expr {($global_time - $prepare_time) / 1000.0}] \
+  [expr {($detailed_time - $global_time) / 1000.0}] \
+  [expr {($end_time - $start_time) / 1000.0}]]
