@@ -22,7 +22,7 @@ endef
 # the route runs again: $(1) folder holding in.def and nets.txt
 define eco_route
 	@export LEFS="$(ECO_LEFS)" PROJECT_DIR=$(PROJECT); for round in 1 2 3 4 5 6; do \
-	  if DEF_IN=$(1)/in.def NETS_FILE=$(1)/nets.txt START_DEF=$(ECO_START_DEF) DEF_OUT=$(1)/scratch.def THREADS=$(TOP_THREADS) \
+	  if DEF_IN=$(1)/in.def NETS_FILE=$(1)/nets.txt START_DEF=$(ECO_START_DEF) DEF_OUT=$(1)/scratch.def THREADS=$(TOP_THREADS) ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUSTMENT) \
 	    $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(PROJECT)/flow/eco/route_changed.tcl > $(1)/route_$$round.log 2>&1; then \
 	    grep "^route_changed:" $(1)/route_$$round.log; exit 0; fi; \
 	  { grep -o "No access point for [^ ]*" $(1)/route_$$round.log | awk '{print $$5}' | sort -u; \
@@ -30,7 +30,7 @@ define eco_route
 	      sed -n 's/.*bbox = (\([0-9.]*\), \([0-9.]*\)) - (\([0-9.]*\), \([0-9.]*\)).*/\1 \2 \3 \4/p' $(1)/scratch.drc.rpt; fi; } > $(1)/places.txt; \
 	  if [ ! -s $(1)/places.txt ]; then grep -E "FAIL|ERROR|Error" $(1)/route_$$round.log | tail -5; exit 1; fi; \
 	  echo "route round $$round: $$(wc -l < $(1)/places.txt) places without a way"; \
-	  DEF_IN=$(1)/in.def PLACES_FILE=$(1)/places.txt MARGIN=$$((round * 1000)) NETS_FILE=$(1)/nets.txt \
+	  DEF_IN=$(1)/in.def PLACES_FILE=$(1)/places.txt MARGIN=$$((round * 1000)) NETS_FILE=$(1)/nets.txt HELD_NETS=$(ECO_HELD_NETS) \
 	    BLOCKERS_OUT=$(1)/blockers.txt DEF_OUT=$(1)/in.def \
 	    $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(PROJECT)/flow/eco/unblock.tcl > $(1)/unblock_$$round.log 2>&1 \
 	    || { tail -3 $(1)/unblock_$$round.log; exit 1; }; \
@@ -41,3 +41,16 @@ endef
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) PROJECT=$(PROJECT) WORK_HOME=$(ECO) \
 	DESIGN_CONFIG=$(PROJECT)/flow/eco/config.mk FLOW_VARIANT=cal
+
+# The released testbench, unchanged, on the patched RTL: each run of the
+# released design description in the simulator, judged by its last line.
+# $(1) folder, $(2) sources
+define eco_released_bench
+	@mkdir -p $(1); status=0; \
+	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("designs/dpm_top.json"))["bench"]["plusargs"]]' > $(1)/runs.txt; \
+	index=0; while read -r run; do index=$$((index + 1)); \
+	  $(POPPY) sim $(2) $(SRAM_MODELS) $(KIT_CELL_MODELS) tb/dpm_tb_model.sv tb/dpm_tb_stimulus.sv tb/dpm_tb.sv \
+	    --top dpm_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $$run +period_ns=9.71 > $(1)/run_$$index.log 2>&1; \
+	  if tail -1 $(1)/run_$$index.log | grep -q "^BENCH PASS"; then echo "PASS $$run"; else echo "FAIL $$run, see $(1)/run_$$index.log"; status=1; fi; \
+	done < $(1)/runs.txt; exit $$status
+endef
