@@ -407,13 +407,13 @@ $(ECO)/edits.tcl: $(ECO)/edits.stamp
 # Patch, placement, clocks, scan and spares on the release's database
 ECO_PATCH = $(ECO)/patch
 $(ECO)/patch.stamp: $(ECO)/edits.tcl FORCE
-	$(call stamp,$@,$< $(ECO_START_DB) $(TOP_RESULTS)/6_final.spef $(ECO_SCRIPTS) eco/held_nets.txt constraints/dpm_top/func.sdc $(VIEWS_dpm_top),$(ECO_LIBS))
+	$(call stamp,$@,$< $(ECO_START_DB) $(TOP_RESULTS)/6_final.spef $(ECO_SCRIPTS) $(ECO_HELD_NETS) $(ECO_AVOID_AUTO) constraints/dpm_top/func.sdc $(VIEWS_dpm_top),$(ECO_LIBS))
 
 $(ECO_PATCH)/patched.def: $(ECO)/patch.stamp
 	rm -rf $(ECO_PATCH) && mkdir -p $(ECO_PATCH)
 	PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) START_DB=$(ECO_START_DB) EDITS=$(ECO)/edits.tcl \
 	LIBS="$(ECO_LIBS)" SDC=constraints/dpm_top/func.sdc FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" SCAN_CHAINS=4 \
-	SINK_REACH=$(ECO_SINK_REACH) ACCESS_ROUNDS=$(ECO_ACCESS_ROUNDS) HELD_NETS=$(ECO_HELD_NETS) \
+	SINK_REACH=$(ECO_SINK_REACH) ACCESS_ROUNDS=$(ECO_ACCESS_ROUNDS) HELD_NETS="$(ECO_HELD_NETS)" AVOID_FILES=$(ECO_AVOID_AUTO) AVOID_MARGIN=$(ECO_AVOID_MARGIN) WALL_MARGIN=$(ECO_WALL_MARGIN) \
 	START_SPEF=$(TOP_RESULTS)/6_final.spef ATTACH_SLACK=$(ECO_ATTACH_SLACK) SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	PARTITION_BAND=$(ECO_PARTITION_BAND) PIN_MARGIN=$(ECO_PIN_MARGIN) SPARE_REACH=$(ECO_SPARE_REACH) \
 	ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) BLOCKERS_OUT=$(ECO_PATCH)/blockers.txt SPARES_OUT=$(ECO_PATCH)/spares.txt \
@@ -425,15 +425,19 @@ $(ECO_PATCH)/patched.def: $(ECO)/patch.stamp
 
 # Settings of the patch, derived in the floorplan notes
 ECO_SINK_REACH := 100000
-ECO_ACCESS_ROUNDS := 3
+ECO_ACCESS_ROUNDS := 20
+ECO_WALL_MARGIN := 250
+ECO_ATTEMPTS := 30
 ECO_PARTITION_BAND := 10000
-ECO_PIN_MARGIN := 150
+ECO_PIN_MARGIN := -1
+ECO_AVOID_MARGIN := 400
 ECO_SPARE_REACH := 130000
 ECO_PLACE_DENSITY := 0.7
-ECO_HELD_NETS := eco/held_nets.txt
+ECO_HELD_NETS = eco/held_nets.txt $(ECO_HELD_AUTO)
 ECO_ATTACH_SLACK := 0.5
 ECO_SETUP_MARGIN := 0.3
 ECO_ROUTE_ADJUSTMENT := 0.3
+ECO_ROUTE_TIME_LIMIT := 1800
 
 # Route of the new and changed nets, every other wire held, then the
 # read-back of the spliced DEF: $(1) folder holding in.def and nets.txt
@@ -456,8 +460,25 @@ define eco_report
 	$(ECO_FLOW) do-6_final.sdc do-6_report > $(ECO)/final_report.log 2>&1 || (tail -20 $(ECO)/final_report.log; exit 1)
 endef
 
+# Patch and route in attempts: where the route finds pins of rerouted held
+# nets walled in, those nets are held from then on (held_auto.txt) and the
+# patch moves the new cells off them.
 ECO_ROUTE = $(ECO)/route
-$(ECO_ROUTE)/routed.def: $(ECO_PATCH)/patched.def
+ECO_HELD_AUTO = $(ECO)/held_auto.txt
+ECO_AVOID_AUTO = $(ECO)/avoid_auto.txt
+$(ECO_ROUTE)/routed.def: $(ECO)/edits.tcl
+	rm -f $(ECO_HELD_AUTO) $(ECO_AVOID_AUTO) && touch $(ECO_HELD_AUTO) $(ECO_AVOID_AUTO)
+	@for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  echo "patch and route, attempt $$attempt"; \
+	  $(MAKE) --no-print-directory $(ECO_PATCH)/patched.def || exit 1; \
+	  if $(MAKE) --no-print-directory eco-route-attempt; then exit 0; fi; \
+	  test -s $(ECO_ROUTE)/walled.txt || exit 1; \
+	  $(PYTHON) flow/eco/walled_nets.py $(ECO_ROUTE)/in.def $(ECO_ROUTE)/blockers.txt $(ECO_PATCH)/added.txt \
+	    $(ECO_ROUTE)/walled.txt $(ECO_HELD_AUTO) $(ECO_AVOID_AUTO) || exit 1; \
+	done; exit 1
+
+.PHONY: eco-route-attempt
+eco-route-attempt:
 	rm -rf $(ECO_ROUTE) && mkdir -p $(ECO_ROUTE)
 	cp $(ECO_PATCH)/patched.def $(ECO_ROUTE)/in.def
 	cp $(ECO_PATCH)/nets.txt $(ECO_PATCH)/blockers.txt $(ECO_ROUTE)/

@@ -232,6 +232,49 @@ What the views do not show:
 * The models time ``func`` and ``shift`` apart: with the ``func`` model in
   ``shift`` the 156 checks at the 78 APB ports have no clock.
 
+Calibration offsets (release 1.4)
+---------------------------------
+
+Release 1.4 adds two registers per beam to the APB map, by a functional ECO
+on the routed top of release 1.3. The partitions, the pins and the outline
+do not change. ``make eco`` builds the ECO top from the release's database
+into ``build/eco``, and ``make handoff`` writes its views to
+``build/eco/handoff/dpm_top`` beside those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x180 + 0x10 b
+     - ``ZDR_OFFSET``
+     - RW
+     - 0
+     - 15:0 ZDR calibration offset of beam b, signed, 0.01 dB
+   * - 0x184 + 0x10 b
+     - ``PHIDP_OFFSET``
+     - RW
+     - 0
+     - 15:0 PhiDP calibration offset of beam b, signed, 360/65536 degrees
+
+Bits 31:16 read 0, every value is legal, and 0x188 and 0x18C + 0x10 b stay
+unmapped. The offsets are taken per beam with ``NOISE_H``, ``NOISE_V`` and
+``SNR_THRESHOLD``, under the same rule for when a write takes effect. ZDR
+leaves as ZDR less its offset, saturated to -32767 .. +32767, and PhiDP as
+PhiDP less its offset, folded into -90 .. +90 degrees; a weak gate still
+carries 0x8000 in all six fields. With both offsets at 0 every moment word
+is the same as in release 1.3. The interface specification of release 1.4
+is ``doc/interface.rst`` with ``eco/test.patch`` applied
+(``build/eco/src/doc/interface.rst`` after ``make eco-source``).
+
+The ECO top's scan chains ``scan_in[3:0]`` hold 1,184 flops each (1,109 or
+1,110 in release 1.3), so a shift takes 75 cycles more; the partitions'
+chains are unchanged.
+
+
 Test
 ----
 

@@ -356,6 +356,81 @@ proc pin_blockers {iterms margin skip} {
     return [area_blockers $rects $skip]
 }
 
+# Cells with a pin that held Metal2 wire walls in: across the pin's whole
+# width, every place for a Via1 and its Metal2 pad lies within the margin of
+# a held Metal2 shape. The pin's box stands for its shapes.
+proc walled_cells {iterms margin skip} {
+    set bin 10000
+    array set pins {}
+    foreach iterm $iterms {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        set pin($key) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set spans($key) {}
+        for {set bx [expr {([$box xMin] - $margin) / $bin}]} {$bx <= ([$box xMax] + $margin) / $bin} {incr bx} {
+            for {set by [expr {([$box yMin] - $margin) / $bin}]} {$by <= ([$box yMax] + $margin) / $bin} {incr by} {
+                lappend pins($bx,$by) $key
+            }
+        }
+    }
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [dict exists $skip $net] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            if {"Metal2" ni $layers} {
+                continue
+            }
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                    if {![info exists pins($bx,$by)]} {
+                        continue
+                    }
+                    foreach key $pins($bx,$by) {
+                        lassign $pin($key) px0 py0 px1 py1
+                        if {$y0 < $py1 + $margin && $y1 > $py0 - $margin && $x0 < $px1 + $margin && $x1 > $px0 - $margin} {
+                            lappend spans($key) [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set walled [dict create]
+    foreach key [array names pin] {
+        lassign $pin($key) px0 py0 px1 py1
+        set reach $px0
+        foreach span [lsort -integer -index 0 [lsort -unique $spans($key)]] {
+            lassign $span sx0 sx1
+            if {$sx0 > $reach} {
+                break
+            }
+            set reach [expr {max($reach, $sx1)}]
+        }
+        if {$reach >= $px1} {
+            dict set walled [lindex $key 0] 1
+        }
+    }
+    return $walled
+}
+
 # Nets with Metal1 or Metal2 wire or Via1 in one of the rectangles
 proc area_blockers {rects skip} {
     set bin 10000

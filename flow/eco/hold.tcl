@@ -23,8 +23,8 @@ proc read_names {path} {
     set names [dict create]
     set channel [open $path]
     while {[gets $channel line] >= 0} {
-        if {[llength $line]} {
-            dict set names [lindex $line 0] 1
+        if {[string length [string trim $line]]} {
+            dict set names [lindex [split [string trim $line]] 0] 1
         }
     }
     close $channel

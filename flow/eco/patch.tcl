@@ -61,13 +61,15 @@ foreach net [$block getNets] {
 
 # Nets whose pins the router could not reach again once their wire was
 # taken off, listed with their reasons, are frozen too
-set channel [open $::env(HELD_NETS)]
-while {[gets $channel line] >= 0} {
-    if {[string index $line 0] ne "#" && [llength $line]} {
-        dict set ::frozen_nets [must [$block findNet [lindex $line 0]] "net [lindex $line 0]"] 1
+foreach path $::env(HELD_NETS) {
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {[string index $line 0] ne "#" && [string length [string trim $line]]} {
+            dict set ::frozen_nets [must [$block findNet [lindex [split [string trim $line]] 0]] "net $line"] 1
+        }
     }
+    close $channel
 }
-close $channel
 set start_places [dict create]
 foreach inst [$block getInsts] {
     dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -333,29 +335,62 @@ puts "eco: [llength $repair_cells] cells added by the design repair"
 set added [lmap inst [concat $new_insts $ties $clock_buffers $fanout_buffers $repair_cells] {expr {[alive $inst] ? $inst : [continue]}}]
 detailed_placement
 
-# A new cell with a pin under a held wire moves elsewhere, round by round,
-# so that few held nets have to be rerouted. Under a frozen net it keeps
-# moving; under another net that is still in the way after the rounds, the
-# net is rerouted instead.
+# A new cell moves elsewhere, round by round, where a frozen net's wire
+# covers one of its pins, where held Metal2 wire walls a pin in, or where the
+# router found it so on an earlier attempt.
 set kept $::frozen_nets
-for {set round 0} {$round < $::env(ACCESS_ROUNDS)} {incr round} {
-    set skip [dict create]
-    foreach net [changed_nets $start_nets] {
-        if {![dict exists $kept $net]} {
-            dict set skip $net 1
+set frozen_only [dict create]
+foreach net [$block getNets] {
+    if {![dict exists $kept $net]} {
+        dict set frozen_only $net 1
+    }
+}
+# New cells that the router found walled in or without access on an
+# earlier attempt move too
+set avoid [dict create]
+foreach path $::env(AVOID_FILES) {
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        set name [lindex [split [string trim $line]] 0]
+        if {$name ne "" && [$block findInst $name] ne "NULL"} {
+            dict set avoid $name 1
         }
     }
+    close $channel
+}
+foreach inst $spares {
+    $inst setPlacementStatus PLACED
+}
+for {set round 0} {$round < $::env(ACCESS_ROUNDS)} {incr round} {
     set pins {}
     foreach inst $added {
         lappend pins {*}[$inst getITerms]
     }
     set covered [dict create]
-    dict for {net owners} [pin_blockers $pins 0 $skip] {
+    dict for {net owners} [pin_blockers $pins 0 $frozen_only] {
         foreach owner $owners {
             dict set covered $owner 1
         }
     }
-    puts "eco: placement round $round, [dict size $covered] new cells move off held wires"
+    set changed_now [dict create]
+    foreach net [changed_nets $start_nets] {
+        dict set changed_now $net 1
+    }
+    foreach name [dict keys [walled_cells $pins $::env(WALL_MARGIN) $changed_now]] {
+        dict set covered $name 1
+    }
+
+    # A cell named by the router moves until no held wire covers its pins
+    set avoid_pins {}
+    foreach name [dict keys $avoid] {
+        lappend avoid_pins {*}[[$block findInst $name] getITerms]
+    }
+    dict for {net owners} [pin_blockers $avoid_pins $::env(AVOID_MARGIN) $changed_now] {
+        foreach owner $owners {
+            dict set covered $owner 1
+        }
+    }
+    puts "eco: placement round $round, [dict size $covered] new cells move off frozen wires or where held wire walls a pin in: [lrange [lsort [dict keys $covered]] 0 3]"
     if {![dict size $covered]} {
         break
     }
@@ -368,10 +403,12 @@ for {set round 0} {$round < $::env(ACCESS_ROUNDS)} {incr round} {
 
 # Setup of the new logic on its placed wires, by resizing and buffering new
 # cells only, and the legal places of what that changed
-set held [hold_start $start_nets]
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
-release_start $held
+if {$::env(SETUP_MARGIN) >= 0} {
+    set held [hold_start $start_nets]
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
+    release_start $held
+}
 set added [lmap inst [$block getInsts] {expr {[dict exists $start_places [$inst getName]] ? [continue] : $inst}}]
 detailed_placement
 foreach inst $spares {
@@ -411,7 +448,7 @@ set new_pins {}
 foreach inst $new_cells {
     lappend new_pins {*}[$inst getITerms]
 }
-set blockers [pin_blockers $new_pins $::env(PIN_MARGIN) $changed]
+set blockers [expr {$::env(PIN_MARGIN) < 0 ? [dict create] : [pin_blockers $new_pins $::env(PIN_MARGIN) $changed]}]
 set out [open $::env(BLOCKERS_OUT) w]
 dict for {net owner} $blockers {
     puts $out "[$net getName] covers a pin of $owner"

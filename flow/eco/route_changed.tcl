@@ -29,7 +29,7 @@ foreach lef $::env(LEFS) {
 set tech [[ord::get_db] getTech]
 set lowest_level [[$tech findLayer Metal2] getRoutingLevel]
 set highest_level [[$tech findLayer Metal5] getRoutingLevel]
-set frozen_level [[$tech findLayer TopMetal1] getRoutingLevel]
+set ::frozen_level [[$tech findLayer TopMetal1] getRoutingLevel]
 
 # nets to route
 set routed_names {}
@@ -67,8 +67,8 @@ foreach name $routed_names {
     fail "net $name is a special net in $::env(START_DEF)"
   }
   set levels [wire_levels $net]
-  if {($levels ne "" && max([lindex $levels 1], [lindex $levels 3]) >= $frozen_level)
-      || [swire_levels $net] >= $frozen_level} {
+  if {($levels ne "" && max([lindex $levels 1], [lindex $levels 3]) >= $::frozen_level)
+      || [swire_levels $net] >= $::frozen_level} {
     lappend frozen $name
   }
   set release_of($name) [wire_length $net]
@@ -111,6 +111,24 @@ foreach name $routed_names {
   lappend routed_nets $net
 }
 
+# Nets that the router may never move: wire on TopMetal1 or above, a
+# partition pin, or a non-default rule
+proc frozen_net {net} {
+  set levels [wire_levels $net]
+  if {$levels ne "" && max([lindex $levels 1], [lindex $levels 3]) >= $::frozen_level} {
+    return 1
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # held nets to special wiring
 # Special nets are only obstacles to the global and detailed router; a wire
 # of a plain net, even FIXED, is loaded and may be moved to make way. Each
@@ -133,6 +151,9 @@ foreach net [$block getNets] {
     }
     $net setSpecial
     lappend unwired $net
+    continue
+  }
+  if {!$::env(HOLD_ALL) && ![frozen_net $net]} {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -179,8 +200,10 @@ set global_time [clock milliseconds]
 
 set drc_report [file rootname $::env(DEF_OUT)].drc.rpt
 file delete -force $drc_report
+# A time limit lets the router try new starts where its first one does not
+# close, instead of stopping
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -output_drc $drc_report -verbose 1
+  -output_drc $drc_report -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
 set detailed_time [clock milliseconds]
 
 # result

@@ -46,13 +46,15 @@ set blockers [area_blockers $rects $skip]
 # Their wire goes, unless it reaches TopMetal1 or TopMetal2 or a partition
 # pin, or the net is held by name
 set held [dict create]
-set channel [open $::env(HELD_NETS)]
-while {[gets $channel line] >= 0} {
-    if {[string index $line 0] ne "#" && [llength $line]} {
-        dict set held [lindex $line 0] 1
+foreach path $::env(HELD_NETS) {
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {[string index $line 0] ne "#" && [string length [string trim $line]]} {
+            dict set held [lindex [split [string trim $line]] 0] 1
+        }
     }
+    close $channel
 }
-close $channel
 set out [open $::env(NETS_FILE) a]
 set causes [open $::env(BLOCKERS_OUT) a]
 dict for {net pin} $blockers {
