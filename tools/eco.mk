@@ -16,25 +16,30 @@ define eco_script
 	$(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(1) > $(2) 2>&1 || (grep -E "^eco:|Error|FAIL" $(2) | tail -20; exit 1)
 endef
 
-# Route of the listed nets with every other net held. Where laypnr's router
-# finds no access point on a pin (DRT-0073, each pin named by DRT-0074) or
-# ends with violations, the held nets next to those places join the list and
-# the route runs again: $(1) folder holding in.def and nets.txt
+# Route of the listed nets with every other net held. Pins that laypnr's
+# router names as walled in (DRT-9911) or without an access point (DRT-0073,
+# each pin in a DRT-0074 warning) go to walled.txt and end the attempt, for
+# the patch to hold their nets; where it ends with violations, the held nets
+# next to them (the boxes of its violation report) join the list and the
+# route runs again: $(1) folder holding in.def and nets.txt
 define eco_route
-	@export LEFS="$(ECO_LEFS)" PROJECT_DIR=$(PROJECT); for round in 1 2 3 4 5 6; do \
-	  if DEF_IN=$(1)/in.def NETS_FILE=$(1)/nets.txt START_DEF=$(ECO_START_DEF) DEF_OUT=$(1)/scratch.def THREADS=$(TOP_THREADS) ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUSTMENT) \
+	@export LEFS="$(ECO_LEFS)" PROJECT_DIR=$(PROJECT); rm -f $(1)/walled.txt; for round in 1 2 3 4; do \
+	  if DEF_IN=$(1)/in.def NETS_FILE=$(1)/nets.txt START_DEF=$(ECO_START_DEF) DEF_OUT=$(1)/scratch.def THREADS=$(TOP_THREADS) \
+	    ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUSTMENT) ROUTE_TIME_LIMIT=$(ECO_ROUTE_TIME_LIMIT) HOLD_ALL=1 \
 	    $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(PROJECT)/flow/eco/route_changed.tcl > $(1)/route_$$round.log 2>&1; then \
 	    grep "^route_changed:" $(1)/route_$$round.log; exit 0; fi; \
-	  { grep -o "No access point for [^ ]*" $(1)/route_$$round.log | awk '{print $$5}' | sort -u; \
-	    if grep -q "detailed route left" $(1)/route_$$round.log; then \
-	      sed -n 's/.*bbox = (\([0-9.]*\), \([0-9.]*\)) - (\([0-9.]*\), \([0-9.]*\)).*/\1 \2 \3 \4/p' $(1)/scratch.drc.rpt; fi; } > $(1)/places.txt; \
-	  if [ ! -s $(1)/places.txt ]; then grep -E "FAIL|ERROR|Error" $(1)/route_$$round.log | tail -5; exit 1; fi; \
-	  echo "route round $$round: $$(wc -l < $(1)/places.txt) places without a way"; \
-	  DEF_IN=$(1)/in.def PLACES_FILE=$(1)/places.txt MARGIN=$$((round * 1000)) NETS_FILE=$(1)/nets.txt HELD_NETS=$(ECO_HELD_NETS) \
+	  { grep -o "No access point for [^ ]*" $(1)/route_$$round.log | awk '{print $$5}'; \
+	    grep "DRT-9911" $(1)/route_$$round.log | sed 's/.*fixed wires: //' | tr ' ' '\n'; } | grep . | sort -u > $(1)/walled.txt; \
+	  if [ -s $(1)/walled.txt ]; then echo "route round $$round: $$(wc -l < $(1)/walled.txt) pins walled in or without access"; exit 1; fi; \
+	  if grep -q "detailed route left" $(1)/route_$$round.log; then \
+	    sed -n 's/.*bbox = (\([0-9.]*\), \([0-9.]*\)) - (\([0-9.]*\), \([0-9.]*\)).*/\1 \2 \3 \4/p' $(1)/scratch.drc.rpt > $(1)/places.txt; \
+	  else grep -E "FAIL|ERROR|Error" $(1)/route_$$round.log | tail -5; exit 1; fi; \
+	  echo "route round $$round: $$(wc -l < $(1)/places.txt) violations left"; \
+	  DEF_IN=$(1)/in.def PLACES_FILE=$(1)/places.txt MARGIN=$$((round * 1000)) NETS_FILE=$(1)/nets.txt HELD_NETS="$(ECO_HELD_NETS)" \
 	    BLOCKERS_OUT=$(1)/blockers.txt DEF_OUT=$(1)/in.def \
 	    $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(PROJECT)/flow/eco/unblock.tcl > $(1)/unblock_$$round.log 2>&1 \
 	    || { tail -3 $(1)/unblock_$$round.log; exit 1; }; \
-	done; echo "the route did not close in six rounds"; exit 1
+	done; echo "the route did not close in four rounds"; exit 1
 endef
 
 # Final report and GDS of the ECO top in the flow's own stages
