@@ -426,7 +426,7 @@ $(ECO_PATCH)/patched.def: $(ECO)/patch.stamp
 # Settings of the patch, derived in the floorplan notes
 ECO_SINK_REACH := 100000
 ECO_ACCESS_ROUNDS := 20
-ECO_WALL_MARGIN := 250
+ECO_WALL_MARGIN := -1
 ECO_ATTEMPTS := 30
 ECO_PARTITION_BAND := 10000
 ECO_PIN_MARGIN := -1
@@ -438,18 +438,20 @@ ECO_ATTACH_SLACK := 0.5
 ECO_SETUP_MARGIN := 0.3
 ECO_ROUTE_ADJUSTMENT := 0.3
 ECO_ROUTE_TIME_LIMIT := 1800
+ECO_FREE_DISTANCE := 1000
 
-# Route of the new and changed nets, every other wire held, then the
-# read-back of the spliced DEF: $(1) folder holding in.def and nets.txt
+# Route of the new and changed nets. Held nets within reach of their pins
+# may be moved aside by the router, every other net is held; the moved ones
+# are listed, and the routed DEF is read back: $(1) folder holding in.def
+# and nets.txt
 define eco_route_and_splice
 	$(call eco_route,$(1))
-	$(PYTHON) flow/eco/splice_nets.py $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-	  $(1)/in.def $(1)/scratch.def $(1)/nets.txt $(1)/spliced.def
+	$(PYTHON) flow/eco/moved_nets.py $(1)/in.def $(1)/scratch.def $(1)/nets.txt $(1)/moved.txt $(1)/checked.txt
 	LEFS="$(ECO_LEFS)" ECO_CHECKS_TCL=$(PROJECT)/tools/eco_checks.tcl DEF_IN=$(1)/in.def \
-	FINAL_DEF=$(1)/spliced.def NETS_FILE=$(1)/nets.txt THREADS=$(TOP_THREADS) \
+	FINAL_DEF=$(1)/scratch.def NETS_FILE=$(1)/checked.txt THREADS=$(TOP_THREADS) \
 	$(call eco_script,flow/eco/check_final.tcl,$(1)/check.log)
 	grep "^check_final" $(1)/check.log
-	mv $(1)/spliced.def $(1)/routed.def
+	cp $(1)/scratch.def $(1)/routed.def
 endef
 
 # Database, final report and parasitics of a routed ECO DEF: $(1) DEF

@@ -234,6 +234,41 @@ proc attach_groups {iterms} {
 
 set ::moved_sinks 0
 
+# Cells within a band round the partitions, where the held routes to the
+# partition pins leave no room: a net with a pin there takes no new sink
+proc mark_edge_cells {band} {
+    set ::edge_cells [dict create]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]]
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                dict set ::edge_cells $inst 1
+                break
+            }
+        }
+    }
+}
+
+proc near_edge {net} {
+    foreach iterm [$net getITerms] {
+        if {[dict exists $::edge_cells [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc nearest_net {nets here} {
     set best {}
     set best_distance 1e12
@@ -245,7 +280,8 @@ proc nearest_net {nets here} {
                 break
             }
         }
-        if {!$plain || ([dict exists $::start_slack $net] && [dict get $::start_slack $net] < $::env(ATTACH_SLACK))} {
+        if {!$plain || ([dict exists $::start_slack $net] && [dict get $::start_slack $net] < $::env(ATTACH_SLACK))
+            || [near_edge $net]} {
             continue
         }
         set gap [distance $here [net_place $net]]
@@ -280,7 +316,8 @@ proc nearest_with_room {nets here reach} {
     set best {}
     set best_distance $reach
     foreach net $nets {
-        if {[fanout $net] >= 8 || ([dict exists $::start_slack $net] && [dict get $::start_slack $net] < $::env(ATTACH_SLACK))} {
+        if {[fanout $net] >= 8 || ([dict exists $::start_slack $net] && [dict get $::start_slack $net] < $::env(ATTACH_SLACK))
+            || [near_edge $net]} {
             continue
         }
         set gap [distance $here [net_place $net]]

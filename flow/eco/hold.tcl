@@ -83,7 +83,7 @@ for {set round 0} {$round < $::env(HOLD_ROUNDS)} {incr round} {
 dict for {name slack} $skipped {
     puts [format "eco: end not touched by the patch, left as released: %s %.3f ns" $name $slack]
 }
-report_worst_slack -min -corner fast
+report_worst_slack -min
 puts "eco: [llength $inserted] delay cells"
 
 # Legal places beside their ends, fillers taken out and put back round them

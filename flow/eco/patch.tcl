@@ -316,6 +316,7 @@ scan_append $new_flops
 foreach flop $new_flops {
     lappend deferred [$flop findITerm SCE]
 }
+mark_edge_cells $::env(PARTITION_BAND)
 set fanout_buffers [attach_groups $deferred]
 
 
@@ -376,8 +377,10 @@ for {set round 0} {$round < $::env(ACCESS_ROUNDS)} {incr round} {
     foreach net [changed_nets $start_nets] {
         dict set changed_now $net 1
     }
-    foreach name [dict keys [walled_cells $pins $::env(WALL_MARGIN) $changed_now]] {
-        dict set covered $name 1
+    if {$::env(WALL_MARGIN) >= 0} {
+        foreach name [dict keys [walled_cells $pins $::env(WALL_MARGIN) $changed_now]] {
+            dict set covered $name 1
+        }
     }
 
     # A cell named by the router moves until no held wire covers its pins

@@ -129,12 +129,66 @@ proc frozen_net {net} {
   return 0
 }
 
+# Nets that the router may move: those with wire within the given distance
+# of a pin of a listed net, where the router needs room to reach the pins
+proc free_nets {routed_nets distance} {
+  set bin 20000
+  array set near {}
+  foreach net $routed_nets {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      for {set bx [expr {([$box xMin] - $distance) / $bin}]} {$bx <= ([$box xMax] + $distance) / $bin} {incr bx} {
+        for {set by [expr {([$box yMin] - $distance) / $bin}]} {$by <= ([$box yMax] + $distance) / $bin} {incr by} {
+          lappend near($bx,$by) [list [expr {[$box xMin] - $distance}] [expr {[$box yMin] - $distance}] \
+            [expr {[$box xMax] + $distance}] [expr {[$box yMax] + $distance}]]
+        }
+      }
+    }
+  }
+  set free [dict create]
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $iterator begin $wire
+    while {![dict exists $free $net] && [$iterator next $shape]} {
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && ![dict exists $free $net]} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          if {![info exists near($bx,$by)]} {
+            continue
+          }
+          foreach box $near($bx,$by) {
+            lassign $box px0 py0 px1 py1
+            if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+              dict set free $net 1
+              break
+            }
+          }
+          if {[dict exists $free $net]} {
+            break
+          }
+        }
+      }
+    }
+  }
+  return $free
+}
+
 # held nets to special wiring
 # Special nets are only obstacles to the global and detailed router; a wire
 # of a plain net, even FIXED, is loaded and may be moved to make way. Each
 # held net's own wire is detached while the routers run, since one next to
 # its special copy counts as a short, and attached again before the DEF is
 # written, so that it comes out as it came in.
+set free [free_nets $routed_nets $::env(FREE_DISTANCE)]
+note "[dict size $free] held nets near the listed nets' pins may be moved"
 set held {}
 set held_shapes 0
 set unwired {}
@@ -153,7 +207,7 @@ foreach net [$block getNets] {
     lappend unwired $net
     continue
   }
-  if {!$::env(HOLD_ALL) && ![frozen_net $net]} {
+  if {[dict exists $free $net] && ![frozen_net $net]} {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
