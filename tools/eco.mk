@@ -25,7 +25,7 @@ endef
 define eco_route
 	@export LEFS="$(ECO_LEFS)" PROJECT_DIR=$(PROJECT); rm -f $(1)/walled.txt; for round in 1 2 3 4; do \
 	  if DEF_IN=$(1)/in.def NETS_FILE=$(1)/nets.txt START_DEF=$(ECO_START_DEF) DEF_OUT=$(1)/scratch.def THREADS=$(TOP_THREADS) \
-	    ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUSTMENT) ROUTE_TIME_LIMIT=$(ECO_ROUTE_TIME_LIMIT) HOLD_ALL=1 \
+	    ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUSTMENT) ROUTE_TIME_LIMIT=$(ECO_ROUTE_TIME_LIMIT) FREE_DISTANCE=$(ECO_FREE_DISTANCE) \
 	    $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(PROJECT)/flow/eco/route_changed.tcl > $(1)/route_$$round.log 2>&1; then \
 	    grep "^route_changed:" $(1)/route_$$round.log; exit 0; fi; \
 	  { grep -o "No access point for [^ ]*" $(1)/route_$$round.log | awk '{print $$5}'; \
