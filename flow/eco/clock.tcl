@@ -88,7 +88,11 @@ proc copy_level {net here} {
     $out setSigType CLOCK
     [$copy findITerm A] connect $parent
     [repeater_output $copy] connect $out
-    place_at $copy {*}[inst_center $source]
+    if {$::copy_at_flops} {
+        place_at $copy {*}$here
+    } else {
+        place_at $copy {*}[inst_center $source]
+    }
     lappend ::clock_copies $copy
     return $out
 }
@@ -144,6 +148,26 @@ proc room_on {net here} {
     return [copy_level $net $here]
 }
 
+set ::clock_reach 150000
+set ::copy_at_flops 0
+
+# Once the flops are placed, their clocks are hooked up afresh: the copies
+# go, and each flop takes the nearest leaf with room close by, or a new copy
+# placed among its flops
+proc rehook_clocks {clock_pins copies reach} {
+    foreach {iterm reference} $clock_pins {
+        $iterm disconnect
+    }
+    foreach copy $copies {
+        set net [[repeater_output $copy] getNet]
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $net
+    }
+    set ::clock_reach $reach
+    set ::copy_at_flops 1
+    return [hook_clocks $clock_pins]
+}
+
 proc hook_clocks {clock_pins} {
     set block [ord::get_db_block]
     set leaves [clock_leaves]
@@ -165,7 +189,7 @@ proc hook_clocks {clock_pins} {
 
         # Nearest leaf with room within reach
         set best {}
-        set best_distance 150000
+        set best_distance $::clock_reach
         foreach net [dict get $leaves $key] {
             if {[fanout $net] >= 8} {
                 continue
@@ -204,6 +228,17 @@ proc hook_clocks {clock_pins} {
         $iterm connect $best
     }
 
+    if {$::copy_at_flops} {
+        foreach copy [lreverse $::clock_copies] {
+            set points {}
+            foreach sink [[[repeater_output $copy] getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend points [inst_center [$sink getInst]]
+                }
+            }
+            place_at $copy {*}[mean_point $points]
+        }
+    }
     puts "eco: [expr {[llength $clock_pins] / 2}] clock pins, $on_leaf on existing leaves, the rest on [llength $::clock_copies] copied clock buffers"
     foreach copy $::clock_copies {
         puts "eco: clock buffer [$copy getName] [[$copy getMaster] getName] copies a level under [[[$copy findITerm A] getNet] getName]"

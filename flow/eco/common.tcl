@@ -168,10 +168,11 @@ proc net_place {net} {
 }
 
 # New sinks on existing nets: each goes to the nearest net of its value
-# behind plain buffers that has room under the fanout limit of eight. The
-# rest go in groups of up to eight behind a new buffer, which takes one place
-# on such a net. An existing net thus gains a pin or two, and no existing
-# net is buffered anew.
+# behind plain buffers that has room under the fanout limit of eight, and
+# has taken fewer new sinks than the limit per net, since each adds load to
+# paths that the net already carries. The rest go in groups of up to seven
+# behind a new buffer, which takes one place on such a net. No existing net
+# is buffered anew.
 proc attach_groups {iterms} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -192,6 +193,7 @@ proc attach_groups {iterms} {
                 lappend rest $iterm
             } else {
                 $iterm connect $net
+                dict incr ::new_sinks $net
             }
         }
         while {[llength $rest]} {
@@ -214,6 +216,9 @@ proc attach_groups {iterms} {
                 # Every copy is full: the new buffer takes over the nearest
                 # copy's nearest sink, so the copy keeps its count
                 set net [nearest_net $nets $centre]
+                if {$net eq {} && [fanout $root] >= 8 && ![catch {nearest_sink $root $centre}]} {
+                    set net $root
+                }
                 if {$net eq {}} {
                     set net $root
                     puts "eco: [$root getName] has no copy with room or a plain sink; it takes one pin over the limit"
@@ -225,6 +230,7 @@ proc attach_groups {iterms} {
                 }
             }
             [$buffer findITerm A] connect $net
+            dict incr ::new_sinks $net
             lappend buffers $buffer
         }
     }
@@ -312,11 +318,13 @@ proc nearest_sink {net here} {
     return $best
 }
 
+set ::new_sinks [dict create]
+
 proc nearest_with_room {nets here reach} {
     set best {}
     set best_distance $reach
     foreach net $nets {
-        if {[fanout $net] >= 8 || ([dict exists $::start_slack $net] && [dict get $::start_slack $net] < $::env(ATTACH_SLACK))
+        if {[fanout $net] >= 8 || ([dict exists $::new_sinks $net] && [dict get $::new_sinks $net] >= $::env(SINKS_PER_NET)) || ([dict exists $::start_slack $net] && [dict get $::start_slack $net] < $::env(ATTACH_SLACK))
             || [near_edge $net]} {
             continue
         }

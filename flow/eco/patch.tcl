@@ -412,6 +412,8 @@ if {$::env(SETUP_MARGIN) >= 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
     release_start $held
 }
+# Clocks hooked up afresh on the flops' final places
+set clock_buffers [rehook_clocks $clock_pins $clock_buffers $::env(CLOCK_REACH)]
 set added [lmap inst [$block getInsts] {expr {[dict exists $start_places [$inst getName]] ? [continue] : $inst}}]
 detailed_placement
 foreach inst $spares {

@@ -85,7 +85,7 @@ proc add_spares {reach} {
         set ties {}
         foreach {kind master} {low_0 sg13g2_tielo low_1 sg13g2_tielo high sg13g2_tiehi} {
             set tie [odb::dbInst_create $block [$db findMaster $master] ${cluster}_tie_$kind]
-            set net [odb::dbNet_create $block ${cluster}_tie_$kind]
+            set net [odb::dbNet_create $block ${cluster}_tie_${kind}_net]
             [$tie findITerm [expr {$kind eq "high" ? "L_HI" : "L_LO"}]] connect $net
             lappend ties $net
             lappend added $tie
