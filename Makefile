@@ -470,7 +470,7 @@ endef
 ECO_ROUTE = $(ECO)/route
 ECO_HELD_AUTO = $(ECO)/held_auto.txt
 ECO_AVOID_AUTO = $(ECO)/avoid_auto.txt
-$(ECO_ROUTE)/routed.def: $(ECO)/edits.tcl
+$(ECO_ROUTE)/routed.def: $(ECO)/edits.tcl $(ECO)/patch.stamp
 	rm -f $(ECO_HELD_AUTO) $(ECO_AVOID_AUTO) && touch $(ECO_HELD_AUTO) $(ECO_AVOID_AUTO)
 	@for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 	  echo "patch and route, attempt $$attempt"; \
