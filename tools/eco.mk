@@ -26,6 +26,7 @@ define eco_route
 	@export LEFS="$(ECO_LEFS)" PROJECT_DIR=$(PROJECT); rm -f $(1)/walled.txt; for round in 1 2 3 4; do \
 	  if DEF_IN=$(1)/in.def NETS_FILE=$(1)/nets.txt START_DEF=$(ECO_START_DEF) DEF_OUT=$(1)/scratch.def THREADS=$(TOP_THREADS) \
 	    ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUSTMENT) ROUTE_TIME_LIMIT=$(ECO_ROUTE_TIME_LIMIT) FREE_DISTANCE=$(ECO_FREE_DISTANCE) \
+	    ARM_KEEPOUT=$(ECO_ARM_KEEPOUT) ARM_KEEPOUT_LENGTH=$(ECO_ARM_KEEPOUT_LENGTH) \
 	    $(LAYPNR) -exit -no_init -threads $(TOP_THREADS) $(PROJECT)/flow/eco/route_changed.tcl > $(1)/route_$$round.log 2>&1; then \
 	    grep "^route_changed:" $(1)/route_$$round.log; exit 0; fi; \
 	  { grep -o "No access point for [^ ]*" $(1)/route_$$round.log | awk '{print $$5}'; \
@@ -58,4 +59,22 @@ define eco_released_bench
 	    --top dpm_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $$run +period_ns=9.71 > $(1)/run_$$index.log 2>&1; \
 	  if tail -1 $(1)/run_$$index.log | grep -q "^BENCH PASS"; then echo "PASS $$run"; else echo "FAIL $$run, see $(1)/run_$$index.log"; status=1; fi; \
 	done < $(1)/runs.txt; exit $$status
+endef
+
+# The patched netlist against a reference, with the release's settings for
+# the top: $(1) folder, $(2) database, $(3) reference sources or netlist
+define eco_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	DB_IN=$(2) REMOVE_PORTS='scan_out*' NETLIST_OUT=$(1)/in/placed.v \
+	$(call run_pnr_script,$(PROJECT)/flow/scripts/write_netlist.tcl,$(1)/netlist.log)
+	$(GATESYN) ref --top dpm_top $(foreach lib,$(LIBS_dpm_top),--lib $(lib)) $(foreach box,$(BLACKBOXES_dpm_top),--blackbox $(box)) \
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
+	cp -r $(ECO)/synth/stages $(1)/in/stages
+	sed -e "s|@TOP@|dpm_top|" -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_dpm_top),'$(lib)'))|" \
+	  -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(EQUIV_CLOCKS_dpm_top),'$(clock)'))|" \
+	  -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS_dpm_top)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@EXTRA@|$(EQUIV_EXTRA_dpm_top)|" \
+	  $(TOOLS_DIR)/equiv.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E "Verdict" run.log; exit $$status
 endef
