@@ -401,7 +401,7 @@ $(ECO)/edits.stamp: $(ECO)/synth/netlist.v $(BUILD)/dpm_top/final.def FORCE
 $(ECO)/edits.tcl: $(ECO)/edits.stamp
 	echo "$(ECO_START_DEF_MD5)  $(ECO_START_DEF)" | md5sum --check --quiet
 	$(PYTHON) flow/eco/cone_diff.py --old $(TOP_RESULTS)/6_final.v --new $(ECO)/synth/netlist.v \
-	  --start-def $(ECO_START_DEF) --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $@ > $(ECO)/edits.log
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $@ > $(ECO)/edits.log
 	grep cone_diff $(ECO)/edits.log
 
 # Patch, placement, clocks, scan and spares on the release's database
@@ -414,7 +414,7 @@ $(ECO_PATCH)/patched.def: $(ECO)/patch.stamp
 	PROJECT_DIR=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) START_DB=$(ECO_START_DB) EDITS=$(ECO)/edits.tcl \
 	LIBS="$(ECO_LIBS)" SDC=constraints/dpm_top/func.sdc FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" SCAN_CHAINS=4 \
 	SINK_REACH=$(ECO_SINK_REACH) SINKS_PER_NET=$(ECO_SINKS_PER_NET) CLOCK_REACH=$(ECO_CLOCK_REACH) ACCESS_ROUNDS=$(ECO_ACCESS_ROUNDS) HELD_NETS="$(ECO_HELD_NETS)" AVOID_FILES=$(ECO_AVOID_AUTO) AVOID_MARGIN=$(ECO_AVOID_MARGIN) WALL_MARGIN=$(ECO_WALL_MARGIN) \
-	START_SPEF=$(TOP_RESULTS)/6_final.spef ATTACH_SLACK=$(ECO_ATTACH_SLACK) SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	START_SPEF=$(TOP_RESULTS)/6_final.spef ATTACH_SLACK=$(ECO_ATTACH_SLACK) SETUP_MARGIN=$(ECO_SETUP_MARGIN) OWN_TREE_SINKS=$(ECO_OWN_TREE_SINKS) \
 	PARTITION_BAND=$(ECO_PARTITION_BAND) PIN_MARGIN=$(ECO_PIN_MARGIN) SPARE_REACH=$(ECO_SPARE_REACH) \
 	ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) BLOCKERS_OUT=$(ECO_PATCH)/blockers.txt SPARES_OUT=$(ECO_PATCH)/spares.txt \
 	ADDED_OUT=$(ECO_PATCH)/added.txt NETS_OUT=$(ECO_PATCH)/nets.txt NETLIST_OUT=$(ECO_PATCH)/netlist.v \
@@ -437,10 +437,13 @@ ECO_SPARE_REACH := 130000
 ECO_PLACE_DENSITY := 0.7
 ECO_HELD_NETS = eco/held_nets.txt $(ECO_HELD_AUTO)
 ECO_ATTACH_SLACK := 0.5
-ECO_SETUP_MARGIN := 0.3
+ECO_SETUP_MARGIN := 1.0
+ECO_OWN_TREE_SINKS := 16
 ECO_ROUTE_ADJUSTMENT := 0.3
 ECO_ROUTE_TIME_LIMIT := 1800
 ECO_FREE_DISTANCE := 1000
+ECO_ARM_KEEPOUT := 2000
+ECO_ARM_KEEPOUT_LENGTH := 20000
 
 # Route of the new and changed nets. Held nets within reach of their pins
 # may be moved aside by the router, every other net is held; the moved ones
@@ -488,6 +491,14 @@ eco-route-attempt:
 	cp $(ECO_PATCH)/nets.txt $(ECO_PATCH)/blockers.txt $(ECO_ROUTE)/
 	$(call eco_route_and_splice,$(ECO_ROUTE))
 
+# The patch that routed, proved equal to the synthesis of the patched RTL.
+# Each attempt repairs timing afresh, and the repair may rebuild logic.
+# Against the RTL itself the proof left 39 points of the moment unit's
+# arithmetic undecided in 30 minutes; sign-off's rtl check compares the
+# final netlist with the RTL.
+$(ECO)/equiv/run.log: $(ECO_ROUTE)/routed.def
+	$(call eco_equivalence,$(ECO)/equiv,$(ECO_PATCH)/patched.odb,$(ECO)/synth/netlist.v)
+
 # Hold at the ends that the patch touched, on the routed layout's
 # parasitics, and the route of the delay cells' nets
 ECO_HOLD = $(ECO)/hold
@@ -495,7 +506,7 @@ ECO_FAST_LIBS = $(call corner_libs,fast) $(BUILD)/dpm_beam/views/dpm_beam_fast.l
 ECO_SLOW_LIBS = $(call corner_libs,slow) $(BUILD)/dpm_beam/views/dpm_beam_slow.lib
 ECO_HOLD_MARGIN := 0.08
 ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
-$(ECO_HOLD)/routed.def: $(ECO_ROUTE)/routed.def
+$(ECO_HOLD)/routed.def: $(ECO_ROUTE)/routed.def $(ECO)/equiv/run.log
 	rm -rf $(ECO_HOLD) && mkdir -p $(ECO_HOLD)
 	$(call eco_report,$<)
 	PROJECT_DIR=$(PROJECT) DB_IN=$(ECO_RESULTS)/6_1_fill.odb SPEF=$(ECO_RESULTS)/6_final.spef \
@@ -531,9 +542,14 @@ $(ECO)/routed.png: $(ECO)/final.def
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_dpm_top)" DEF_IN=$< IMAGE_OUT=$@ \
 	$(OPENROAD) -exit -no_init flow/scripts/save_image.tcl > $(ECO)/routed_image.log 2>&1
 
+# Spare-cell table of the floorplan notes, from the latest patch
+.PHONY: eco-spare-table
+eco-spare-table: $(ECO)/final.def
+	$(PYTHON) flow/eco/spare_table.py $(ECO_PATCH)/spares.txt flow/spare_cells.rst
+
 .PHONY: eco-source eco eco-gds eco-checks
 eco-source: $(ECO_SRC)/applied
-eco: $(ECO)/final.def $(ECO)/routed.png
+eco: $(ECO)/equiv/run.log $(ECO)/final.def $(ECO)/routed.png
 eco-gds: $(ECO)/final.gds
 
 # The project's own checks on the ECO top, beside the release's

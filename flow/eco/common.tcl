@@ -182,9 +182,16 @@ proc attach_groups {iterms} {
     }
     set buffers {}
     dict for {root sinks} $by_root {
-        set nets [lmap net [equivalents $root] {expr {[dict exists $::frozen_nets $net] ? [continue] : $net}}]
+        # Copies made of new cells are left out: an inverter pair of the
+        # copied logic is an equivalent of its own input, and a sink of that
+        # input hung on it closes a loop.
+        set nets [lmap net [equivalents $root] {expr {[dict exists $::frozen_nets $net] || ![dict exists $::start_nets [$net getName]] ? [continue] : $net}}]
         foreach iterm $sinks {
             $iterm disconnect
+        }
+        if {[llength $sinks] > $::env(OWN_TREE_SINKS)} {
+            lappend buffers {*}[own_tree $root $sinks]
+            continue
         }
         set rest {}
         foreach iterm $sinks {
@@ -239,6 +246,47 @@ proc attach_groups {iterms} {
 }
 
 set ::moved_sinks 0
+
+# A signal that many new pins take, such as a reset or the scan enable,
+# gets a tree of its own from its root net: groups of up to seven behind a
+# buffer, level by level, and one buffer beside the root's driver. Hung on
+# the existing tree, the new pins slowed the reset to every register behind
+# the same buffers by up to 5 ns.
+proc own_tree {root sinks} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set made {}
+    set level $sinks
+    while {[llength $level] > 1} {
+        set next {}
+        set rest $level
+        while {[llength $rest]} {
+            set here [inst_center [[lindex $rest 0] getInst]]
+            set sorted [lsort -real -index 0 [lmap iterm $rest {list [distance $here [inst_center [$iterm getInst]]] $iterm}]]
+            set group [lmap entry [lrange $sorted 0 6] {lindex $entry 1}]
+            set rest [lmap entry [lrange $sorted 7 end] {lindex $entry 1}]
+            set index [expr {[llength $::own_tree_buffers]}]
+            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_tree_$index]
+            set out [odb::dbNet_create $block eco_tree_net_$index]
+            [$buffer findITerm X] connect $out
+            foreach iterm $group {
+                $iterm connect $out
+            }
+            place_at $buffer {*}[mean_point [lmap iterm $group {inst_center [$iterm getInst]}]]
+            lappend ::own_tree_buffers $buffer
+            lappend made $buffer
+            lappend next [$buffer findITerm A]
+        }
+        set level $next
+    }
+    set top [lindex $made end]
+    place_at $top {*}[net_place $root]
+    [$top findITerm A] connect $root
+    dict incr ::new_sinks $root
+    puts "eco: [$root getName] takes its [llength $sinks] new pins through a tree of [llength $made] buffers of its own"
+    return $made
+}
+set ::own_tree_buffers {}
 
 # Cells within a band round the partitions, where the held routes to the
 # partition pins leave no room: a net with a pin there takes no new sink

@@ -220,7 +220,7 @@ class Simulator:
         return self.values[net]
 
 
-def cone(netlist, library, nets, reused):
+def cone(netlist, library, nets):
     cells = []
     seen = set()
     stack = list(nets)
@@ -229,7 +229,7 @@ def cone(netlist, library, nets, reused):
         if net in seen:
             continue
         seen.add(net)
-        if leaf_reference(netlist, library, net) is not None or net in reused:
+        if leaf_reference(netlist, library, net) is not None:
             continue
         instance, _ = netlist.driver[net]
         master, pins = netlist.instances[instance]
@@ -241,57 +241,6 @@ def cone(netlist, library, nets, reused):
     return cells
 
 
-# Nets of the start netlist by their values. A net whose value is nearly
-# constant over the patterns is left out, since a rare decode would match
-# any other rare one.
-def value_index(netlist, library, simulator, frozen):
-    index = {}
-    lowest = simulator.width // 200
-    for net, (instance, pin) in sorted(netlist.driver.items()):
-        master = netlist.instances[instance][0]
-        cell = library.get(master)
-        if cell is None or cell['sequential'] or master.startswith('sg13g2_tie') or net in frozen:
-            continue
-        if master.startswith(('sg13g2_buf', 'sg13g2_dlygate')) and net in index.values():
-            continue
-        value = simulator.value(net)
-        ones = bin(value).count('1')
-        if ones < lowest or ones > simulator.width - lowest:
-            continue
-        driver_is_buffer = master.startswith(('sg13g2_buf', 'sg13g2_dlygate'))
-        if value not in index or not driver_is_buffer:
-            if value in index and not driver_is_buffer:
-                continue
-            index[value] = net
-    return index
-
-
-# Nets with TopMetal1 or TopMetal2 wire in the start layout, or with a
-# partition pin, take no new pin
-def frozen_nets(path):
-    frozen = set()
-    inside = False
-    name = None
-    for line in open(path):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == 'NETS':
-            inside = True
-            continue
-        if words[0] == 'END' and len(words) > 1 and words[1] == 'NETS':
-            break
-        if not inside:
-            continue
-        if words[0] == '-':
-            name = words[1].replace('\\', '')
-        if 'TopMetal1' in words or 'TopMetal2' in words:
-            frozen.add(name)
-        if any(word.startswith('u_beam') for word in words):
-            frozen.add(name)
-    return frozen
-
-
 def tcl_name(name):
     return '{' + name.replace('[', '\\[').replace(']', '\\]') + '}'
 
@@ -301,7 +250,6 @@ def main():
     parser.add_argument('--old', required=True)
     parser.add_argument('--new', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
-    parser.add_argument('--start-def', required=True)
     parser.add_argument('--patterns', type=int, default=65536)
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
@@ -351,33 +299,23 @@ def main():
                 if new_simulator.value(net) != old_simulator.value(old_net):
                     raise SystemExit('cone_diff: macro input %s/%s changes' % (instance, pin))
 
-    # Nets of the new logic that the start netlist already computes
-    index = value_index(old, library, old_simulator, frozen_nets(arguments.start_def))
-    reused = {}
-    for net in new.driver:
-        if leaf_reference(new, library, net) is not None:
-            continue
-        value = new_simulator.value(net)
-        if value in index:
-            reused[net] = index[value]
-
+    # Every cone is copied down to registers, ports and macro pins. Nets of
+    # the start netlist are not taken over by their values on random
+    # patterns: a net of the dB scaler matched one that differs only where
+    # the two power logs differ by one, which random patterns never reach.
     # Cones of the added registers and of the changed pins
     roots = [pins[pin] for name in added for pin, pins in [(pin, new_registers[name][1])
              for pin in new_registers[name][1] if pin not in ('Q', 'GCLK')]]
     roots += [new_registers[name][1][pin] for name, pin in changed]
-    cells = cone(new, library, roots, reused)
+    cells = cone(new, library, roots)
 
     # Nets of the copied logic, named afresh
     net_names = {}
-    used = set()
 
     def reference(net):
         leaf = leaf_reference(new, library, net)
         if leaf is not None and not (leaf.startswith('q:') and leaf[2:] in added):
             return leaf
-        if net in reused:
-            used.add(net)
-            return 'net:' + reused[net]
         if net not in net_names:
             net_names[net] = 'new:eco_net_%d' % len(net_names)
         return net_names[net]
@@ -401,9 +339,8 @@ def main():
             out.write('  {eco_cell_%d %s {%s}}\n' % (index, master, links))
         out.write('}\n')
 
-    print('cone_diff: %d registers added, %d register pins changed (%d registers), %d cells copied, %d new nets, '
-          '%d nets of the start netlist reused' % (len(added), len(changed), len({name for name, _ in changed}),
-                                                   len(cells), len(net_names), len(used)))
+    print('cone_diff: %d registers added, %d register pins changed (%d registers), %d cells copied, %d new nets'
+          % (len(added), len(changed), len({name for name, _ in changed}), len(cells), len(net_names)))
     for name, pin in changed:
         print('changed %s/%s' % (name, pin))
 

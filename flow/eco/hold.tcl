@@ -12,11 +12,13 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
 }
+# Port budgets go by the routed tree's mean arrival, as in the patch
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # What the patch touched
 proc read_names {path} {

@@ -11,6 +11,11 @@ source $::env(EDITS)
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
+# The port budgets are set against the routed tree's mean arrival, so the
+# SDC is read with the tree taken as built and its parasitics in place.
+# Read as placed, every output port missed by the tree's insertion delay.
+read_spef $::env(START_SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PROJECT_DIR)/flow/scripts/set_rc.tcl
 
@@ -18,7 +23,6 @@ source $::env(PROJECT_DIR)/flow/scripts/set_rc.tcl
 # goes on no net with less than the floor, since its load would slow the
 # paths that the net already carries.
 set_propagated_clock [all_clocks]
-read_spef $::env(START_SPEF)
 set ::start_slack [dict create]
 foreach net [$block getNets] {
     set driver {}
@@ -202,13 +206,41 @@ while {[llength $lost]} {
 }
 puts "eco: [llength $eco_added_registers] registers and [llength $eco_cells] cells added, [llength $changed_registers] registers changed, [llength $swept] cells swept"
 
+# New flops behind a clock gate start among that gate's own flops and stay
+# there, since their clock can only come from its leaves
+source $::env(PROJECT_DIR)/flow/eco/clock.tcl
+set gate_leaves [clock_leaves]
+set anchored [dict create]
+foreach {iterm reference} $clock_pins {
+    lassign [split_reference $reference] kind name
+    if {$kind ne "gclk"} {
+        continue
+    }
+    set points {}
+    foreach net [dict get $gate_leaves "clk $name"] {
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal] && ![dict exists $anchored [$sink getInst]]} {
+                lappend points [inst_center [$sink getInst]]
+            }
+        }
+    }
+    dict set anchored [$iterm getInst] [mean_point $points]
+}
+puts "eco: [dict size $anchored] new flops start among the flops of their clock gate"
+
 # First places: the mean of each new cell's placed neighbours
 set placed_xy [dict create]
 foreach inst $new_insts {
     dict set placed_xy $inst {}
 }
+dict for {inst xy} $anchored {
+    dict set placed_xy $inst $xy
+}
 for {set round 0} {$round < 30} {incr round} {
     foreach inst $new_insts {
+        if {[dict exists $anchored $inst]} {
+            continue
+        }
         set points {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -264,7 +296,6 @@ foreach inst [$block getInsts] {
 # Clock pins on existing leaves of their own gate or of the ungated tree.
 # A leaf takes at most eight sinks, so where none near has room, a copy of a
 # sibling leaf buffer is driven from the same parent net.
-source $::env(PROJECT_DIR)/flow/eco/clock.tcl
 set clock_buffers [hook_clocks $clock_pins]
 
 # Spare cells first, legalized at their clusters' centres and held there
@@ -285,12 +316,12 @@ foreach inst $spares {
 # Global placement of the new cells alone among the locked start cells.
 # The copied clock buffers stay beside the leaves they copy, so that their
 # flops are drawn to the tree.
-foreach copy $clock_buffers {
-    $copy setPlacementStatus FIRM
+foreach inst [concat $clock_buffers [dict keys $anchored]] {
+    $inst setPlacementStatus FIRM
 }
 global_placement -skip_initial_place -density $::env(ECO_PLACE_DENSITY)
-foreach copy $clock_buffers {
-    $copy setPlacementStatus PLACED
+foreach inst [concat $clock_buffers [dict keys $anchored]] {
+    $inst setPlacementStatus PLACED
 }
 
 # Tie cells, one for each tied pin, as the flow gives them
@@ -333,7 +364,21 @@ release_start $held
 puts "eco: [llength $repair_cells] cells added by the design repair"
 
 # Legal places in free sites
-set added [lmap inst [concat $new_insts $ties $clock_buffers $fanout_buffers $repair_cells] {expr {[alive $inst] ? $inst : [continue]}}]
+detailed_placement
+
+# Slew and setup of the new logic on its places, by resizing and buffering
+# new cells only, ahead of the rounds below so that the cells that this adds
+# or resizes get their pins checked too. The margin covers the detours of a
+# route among held wires, which came out 1.3 to 1.4 times the placed length
+# on the new nets.
+set held [hold_start $start_nets]
+estimate_parasitics -placement
+repair_design -max_wire_length 400
+if {$::env(SETUP_MARGIN) >= 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
+}
+release_start $held
+set added [lmap inst [$block getInsts] {expr {[dict exists $start_places [$inst getName]] ? [continue] : $inst}}]
 detailed_placement
 
 # A new cell moves elsewhere, round by round, where a frozen net's wire
@@ -404,14 +449,6 @@ for {set round 0} {$round < $::env(ACCESS_ROUNDS)} {incr round} {
     detailed_placement
 }
 
-# Setup of the new logic on its placed wires, by resizing and buffering new
-# cells only, and the legal places of what that changed
-if {$::env(SETUP_MARGIN) >= 0} {
-    set held [hold_start $start_nets]
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
-    release_start $held
-}
 # Clocks hooked up afresh on the flops' final places
 set clock_buffers [rehook_clocks $clock_pins $clock_buffers $::env(CLOCK_REACH)]
 set added [lmap inst [$block getInsts] {expr {[dict exists $start_places [$inst getName]] ? [continue] : $inst}}]

@@ -11,7 +11,7 @@ proc note {message} {
 
 source [file join [file dirname [info script]] route_common.tcl]
 
-foreach name {LEFS DEF_IN NETS_FILE START_DEF DEF_OUT THREADS} {
+foreach name {LEFS DEF_IN NETS_FILE START_DEF DEF_OUT THREADS ARM_KEEPOUT ARM_KEEPOUT_LENGTH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "environment variable $name is not set"
   }
@@ -188,6 +188,40 @@ proc free_nets {routed_nets distance} {
 # its special copy counts as a short, and attached again before the DEF is
 # written, so that it comes out as it came in.
 set free [free_nets $routed_nets $::env(FREE_DISTANCE)]
+
+# Keep-out beside the H-tree's arms
+# New wire that runs along an arm adds to its load: routed without this, the
+# centre net's coupling went from 16 to 120 fF and the taps came 28 ps late.
+# The arms' long east-west segments on Metal4 and Metal5 get a band on each
+# side, on their own layer, that the global route may not use. Obstructions
+# there would count every held wire in the band, the arm's own too, as a
+# violation. The branches up and down the north and south arms lead to the
+# top's own trees, and bands there walled in the pins of new cells in the
+# register file.
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set bands {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal4 Metal5}} {
+      continue
+    }
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    if {$x1 - $x0 < $::env(ARM_KEEPOUT_LENGTH)} {
+      continue
+    }
+    set y0 [expr {$y0 - $::env(ARM_KEEPOUT)}]
+    set y1 [expr {$y1 + $::env(ARM_KEEPOUT)}]
+    lappend bands [list [$shape getTechLayer] $x0 $y0 $x1 $y1]
+  }
+}
 note "[dict size $free] held nets near the listed nets' pins may be moved"
 set held {}
 set held_shapes 0
@@ -241,6 +275,8 @@ foreach net [$block getNets] {
 }
 note "held [llength $held] nets as special wiring ($held_shapes shapes),\
       [llength $unwired] nets with fewer than two pins left out"
+
+note "[llength $bands] keep-out bands beside the H-tree's arms"
 set prepare_time [clock milliseconds]
 
 # route
@@ -248,6 +284,12 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal Metal2-Metal5
 if {[info exists ::env(ROUTE_ADJUSTMENT)]} {
   set_global_routing_layer_adjustment Metal2-Metal5 $::env(ROUTE_ADJUSTMENT)
+}
+set dbu [$tech getDbUnitsPerMicron]
+foreach band $bands {
+  lassign $band layer x0 y0 x1 y1
+  set_global_routing_region_adjustment [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}] \
+    -layer [$layer getName] -adjustment 1.0
 }
 global_route -allow_congestion -verbose
 set global_time [clock milliseconds]

@@ -44,7 +44,7 @@ set ::frozen_nets [dict create]
 set blockers [area_blockers $rects $skip]
 
 # Their wire goes, unless it reaches TopMetal1 or TopMetal2 or a partition
-# pin, or the net is held by name
+# pin, runs under a non-default rule, or the net is held by name
 set held [dict create]
 foreach path $::env(HELD_NETS) {
     set channel [open $path]
@@ -65,7 +65,8 @@ dict for {net pin} $blockers {
             set partition 1
         }
     }
-    if {"TopMetal1" in $layers || "TopMetal2" in $layers || $partition || [dict exists $held [$net getName]]} {
+    if {"TopMetal1" in $layers || "TopMetal2" in $layers || $partition || [$net getNonDefaultRule] ne "NULL"
+        || [dict exists $held [$net getName]]} {
         puts "eco: [$net getName] next to [lindex $pin 0] keeps its wire"
         dict unset blockers $net
         continue
