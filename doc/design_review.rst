@@ -286,13 +286,16 @@ ECO's testbench (``eco/test.patch``).
        would not survive.
      - high
      - Only new and changed nets are routed, on Metal2 to Metal5, in a
-       scratch session where every other net is special wiring; their wire
-       is spliced into the patched DEF. The patch and the route stop on a
-       net to reroute that has TopMetal1 or TopMetal2 wire, and on a net
-       with a non-default rule.
-     - sign-off ``frozen`` of ``dpm_top-cal`` on TopMetal1 and TopMetal2,
-       its ``nets_rerouted`` figure, and ``make check-clock`` on the ECO
-       top against release 1.3's tap arrivals
+       scratch session; held nets with wire within 1 um of their pins may
+       be moved aside by the router, every other net is special wiring.
+       Nets with TopMetal1 or TopMetal2 wire, a partition pin or a
+       non-default rule are never moved, and the patch and the route stop
+       on such a net. The global route keeps 2 um off the arms' east-west
+       segments.
+     - sign-off ``frozen`` of ``dpm_top-cal`` on TopMetal1 and TopMetal2
+       passes; ``make check-clock`` on the ECO top: taps 16 ps (slow) and
+       7 ps (fast) later than release 1.3's, where the plan asks for them
+       unchanged (layout ``eco-3``, ``signoff/pending``)
    * - E3
      - A new clock gate on a leaf is one gate delay late against 41 ps of
        skew margin, and spare flip-flops left for a tree builder that
@@ -300,6 +303,11 @@ ECO's testbench (``eco/test.patch``).
      - medium
      - No clock gate is added: the held copies sit on the per-beam copy
        gates' trees and the other new registers on the nearest leaves.
-       Spare flip-flops have every input tied, the clock pin too.
-     - ``make check-clock`` (skew and offset) on the ECO top, and the
-       [frozen] clock-tree exceptions
+       Spare flip-flops have every input tied, the clock pin too. Every
+       leaf of the copy gates' trees already drove eight flops, so new
+       flops also hang on copies of leaf buffers; the plan's "no tree cell"
+       is not kept.
+     - ``make check-clock`` on the ECO top: offset +0.038 / -0.009 ns, skew
+       0.458 / 0.203 ns at slow / fast, over the ECO's target of 0.35 ns
+       (layout ``eco-3``, ``signoff/pending``); the [frozen] clock-tree
+       exceptions list the added flops, spares and copied buffers

@@ -238,8 +238,8 @@ Calibration offsets (release 1.4)
 Release 1.4 adds two registers per beam to the APB map, by a functional ECO
 on the routed top of release 1.3. The partitions, the pins and the outline
 do not change. ``make eco`` builds the ECO top from the release's database
-into ``build/eco``, and ``make handoff`` writes its views to
-``build/eco/handoff/dpm_top`` beside those of release 1.3.
+into ``build/eco``, and ``make eco-handoff`` writes its views to
+``build/eco/handoff``, apart from those of release 1.3.
 
 .. list-table::
    :header-rows: 1

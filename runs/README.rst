@@ -410,6 +410,93 @@ Each run that decided something has a record beside this table.
      - not run
      - the partition failed sign-off's capacitance check (306 fF against
        300 fF); neither taken
+   * - ``top-extra-drc-9``
+     - the kit's extra rules on the top of ``release-12`` (the GDS of
+       release 1.3), ``top-extra-drc-8`` started again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every part; the latch-up part (LU.c, LU.c1) in 10,188 s, ``drc``
+       passes in 11,028 s
+     - as ``release-12``
+   * - ``eco-held``
+     - the calibration ECO on release 1.3's routed top, every other net
+       held as special wiring, in some twenty placements
+     - not reached
+     - not reached
+     - not reached
+     - tightest area 141% to 517%
+     - twice 0; else 14 to 38 walled-in pins or 64 to 373 pins without
+       access, and 8,000 to 60,000 violations left
+     - not taken
+   * - ``eco-1``
+     - the ECO routed with held nets near the new pins free to move aside
+       (1,594 moved), hold at 35 touched ends; sign-off of ``dpm_top-cal``
+     - -1.586
+     - not read
+     - -0.060
+     - the route closed
+     - 0 (route); sign-off's drc and lvs not read
+     - not read
+   * - ``eco-2``
+     - clocks hooked up on the flops' final places, two new sinks a net at
+       most; 1,529 held nets moved aside
+     - -2.236
+     - -64.44 (131 ends)
+     - +0.014
+     - the route closed
+     - 0; sign-off's drc and lvs pass
+     - 538,380 um2 of cells
+   * - ``eco-3``
+     - cones copied down to registers (1,874 cells), timing repair with
+       the routed clock, own trees for signals with many new pins, gated
+       flops among their gate's flops, a band beside the arms; 1,043 held
+       nets moved aside; sign-off of ``dpm_top-cal``
+     - +0.290
+     - 0
+     - +0.036
+     - the route closed at the first attempt
+     - 0; sign-off's drc and lvs pass
+     - 548,690 um2 of cells
+   * - ``eco-3-record``
+     - ``signoff run signoff/dpm_top-cal.toml --record`` on ``eco-3``:
+       SIGNOFF PASS, 31 checks
+     - +0.290
+     - 0
+     - +0.036
+     - as ``eco-3``
+     - 0; drc and lvs pass
+     - 548,690 um2 of cells
+   * - ``eco-4``
+     - as ``eco-3``, clock copies at the driver's size, none on a clock
+       gate's output, a buffer one level down where a gate's tree is full
+       (scratch build, own checks only)
+     - not read
+     - not read
+     - not read
+     - the route closed
+     - 0 (route)
+     - not read; skew 0.807 ns at the slow corner, not taken
+   * - ``eco-5``
+     - as ``eco-3``, clock copies at the driver's size and beside it
+       (scratch build, own checks only)
+     - +0.290 (flat)
+     - not read
+     - not read
+     - the route closed
+     - 0 (route)
+     - not read; skew 0.430 ns, taps 22 ps late, not taken
+   * - ``eco-6``
+     - as ``eco-3``, clock copies at the driver's size, those that drive
+       buffers beside their parent's driver (scratch build, own checks
+       only)
+     - not read
+     - not read
+     - not read
+     - the route closed
+     - 0 (route)
+     - not read; skew 0.390 ns, taps 26 ps late, not taken
 
 In the ``release`` rows the figures are partition / top.
 
@@ -443,3 +530,7 @@ Records
   release 1.3 (runs ``release-11`` and ``release-12``).
 * ``2026-12-25-bench-verilator.rst``: the reset runs that failed in
   Verilator only.
+* ``2026-12-27-release-1.4-eco.rst``: the calibration offsets, their tests,
+  the ECO on release 1.3's routed top and its route, the sign-off of the
+  ECO top, and release 1.3's latch-up verdict (runs ``eco-held``,
+  ``eco-1`` to ``eco-6``, ``eco-3-record``, ``top-extra-drc-9``).

@@ -30,3 +30,19 @@ dpm_top,setup_slack_ns,0.89757
 dpm_top,synth_cells,20232
 dpm_top,timed_endpoints,24450
 dpm_top,wire_length_um,2.91264e+06
+dpm_top-cal,bench_gate_interval_cycles,2
+dpm_top-cal,bench_last_pulse_gate_interval_cycles,4
+dpm_top-cal,bench_latency_cycles,27
+dpm_top-cal,cell_area_um2,548689
+dpm_top-cal,core_area_um2,1.38348e+07
+dpm_top-cal,die_area_um2,1.38348e+07
+dpm_top-cal,excepted_endpoints,1308
+dpm_top-cal,exceptions,10
+dpm_top-cal,hold_slack_ns,0.036009
+dpm_top-cal,max_delays_ns,9.71
+dpm_top-cal,period_ns,9.71
+dpm_top-cal,power_mw,218.679
+dpm_top-cal,setup_slack_ns,0.290178
+dpm_top-cal,synth_cells,29493
+dpm_top-cal,timed_endpoints,26198
+dpm_top-cal,wire_length_um,3.25284e+06
