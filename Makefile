@@ -559,6 +559,11 @@ ECO_CHECK_VARS = CHECKS=$(ECO)/checks CHECK_DEF_dpm_top=$(ECO)/final.def \
 eco-checks: eco-source
 	$(MAKE) --no-print-directory -k checks check-flat-timing $(ECO_CHECK_VARS)
 
+# Flat timing of the ECO top with the kit's second Liberty revision
+.PHONY: eco-check-flat-timing-kit
+eco-check-flat-timing-kit:
+	$(MAKE) --no-print-directory check-flat-timing-kit $(ECO_CHECK_VARS)
+
 # The released testbench, unchanged, on the patched RTL with the offsets at
 # reset
 .PHONY: eco-released-bench

@@ -322,11 +322,16 @@ for new cells (placement), and the added flip-flops, spares and copied
 clock buffers (clock tree); pins, pin order, outline and the TopMetal1 and
 TopMetal2 wiring are kept exactly, and sign-off's ``frozen`` check passes.
 
-What was not run on ``eco-3``: ``make check-flat-timing-kit`` (the flat
-timing with the kit's second Liberty revision) and the stricter antenna
-deck. The extra-rule (latch-up) run of the command on its GDS was started
-in a scratch configuration (``extra_rules = true``, ``--only drc``) and
-had not ended when this record was written.
+Beside sign-off, on ``eco-3``: ``make eco-handoff`` wrote its views, and
+``make eco-check-view-timing`` times the top from them alone and passes in
+every mode and corner (least input hold +0.060 ns, ``func`` fast, ideal
+edge). ``make eco-check-flat-timing-kit``, flat timing with the kit's
+second Liberty revision, passes in both modes at both corners (worst setup
++0.158 ns, worst hold +0.012 ns at the fast corner, from the moment unit's
+gate capture to its step-4 register). The stricter antenna deck was not
+run on it. The extra-rule (latch-up) run of the command on its GDS was
+started in a scratch configuration (``extra_rules = true``, ``--only
+drc``) and had not ended when this record was written.
 
 Release 1.3's latch-up verdict
 ------------------------------
