@@ -265,14 +265,18 @@ their arrival, but the flops one level down came 0.35 ns after the latest
 sink of ``eco-3``: skew 0.807 ns at the slow corner, over the
 specification's limit. It was not taken.
 
-Two more scratch builds kept ``eco-3``'s hook-up and changed only where the
+Three more scratch builds kept ``eco-3``'s hook-up and changed only where the
 copies go. With every copy at its driver's size and beside it (``eco-5``)
 the skew came to 0.430 ns and the taps 22 ps late; with copies that drive
 buffers beside their parent's driver and those that drive flops among them
-(``eco-6``), 0.390 ns and 26 ps. Both gain on the skew but lose on the
-taps, which move by 16 to 26 ps from one build to the next with the new
-nets that pass the centre net in the north arm, where a keep-out band
-walled in the register file's new cells. None meets the 0.35 ns target,
+(``eco-6``), 0.390 ns and 26 ps; with those that drive flops one size up
+as well (``eco-7``), 0.388 ns and 24 ps. In ``eco-6`` the latest sinks are
+new offset registers and held copies on copied leaves and existing
+registers next to them, spread within 10 ps, so no single copy sets the
+skew any more. All three gain on the skew but lose on the taps, which
+move by 16 to 26 ps from one build to the next with the new nets that pass
+the centre net in the north arm, where a keep-out band walled in the
+register file's new cells. None meets the 0.35 ns target,
 and ``eco-3`` is the layout that the rest of this record signs off; the
 miss stands in ``signoff/pending`` (``eco-clock``).
 

@@ -497,6 +497,15 @@ Each run that decided something has a record beside this table.
      - the route closed
      - 0 (route)
      - not read; skew 0.390 ns, taps 26 ps late, not taken
+   * - ``eco-7``
+     - as ``eco-6``, with the copies that drive flops one size up (scratch
+       build, own checks only)
+     - not read
+     - not read
+     - not read
+     - the route closed
+     - 0 (route)
+     - not read; skew 0.388 ns, taps 24 ps late, not taken
 
 In the ``release`` rows the figures are partition / top.
 
@@ -533,4 +542,4 @@ Records
 * ``2026-12-27-release-1.4-eco.rst``: the calibration offsets, their tests,
   the ECO on release 1.3's routed top and its route, the sign-off of the
   ECO top, and release 1.3's latch-up verdict (runs ``eco-held``,
-  ``eco-1`` to ``eco-6``, ``eco-3-record``, ``top-extra-drc-9``).
+  ``eco-1`` to ``eco-7``, ``eco-3-record``, ``top-extra-drc-9``).
