@@ -215,7 +215,13 @@ Layout ``eco-3``
   held nets moved aside, no violation, in 12 s. The hold stage found no
   touched end under its margin.
 * The equivalence checker found the patched netlist equal to the synthesis
-  of the patched RTL.
+  of the patched RTL in seconds. The step was seen to fail twice on the
+  way: an earlier patch hung a sink of a start register on an inverter
+  pair of the copied logic, whose input was that sink's own output, and
+  the checker rejected the loop (exit 3); against the RTL itself it left
+  39 points of the moment unit's arithmetic undecided in 30 minutes
+  (exit 2). Both times ``make eco`` stopped. The patch now leaves new
+  cells out of the nets a new sink may take.
 
 The project's own checks on it (``make eco-checks``) all pass: scan shift
 through all 20 top chains (1,184 flops each), the four-state run, the hold
@@ -336,6 +342,25 @@ gate capture to its step-4 register). The stricter antenna deck was not
 run on it. The extra-rule (latch-up) run of the command on its GDS was
 started in a scratch configuration (``extra_rules = true``, ``--only
 drc``) and had not ended when this record was written.
+
+Release run
+-----------
+
+Run ``release-13`` is ``make signoff SIGNOFF_RUN_ARGS=--release`` on a
+clean checkout of commit 9e9774b, with the lock beside it, in 1 h 24 min.
+It rebuilt the partition and release 1.3's top from the RTL into the same
+DEF files as ``release-12`` (partition 555090f8, top e0700755), built the
+ECO on them into the DEF of ``eco-3`` (ddc63e99), and gave
+(``runs/excerpts/release-13.txt``)::
+
+  SIGNOFF PASS dpm_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS dpm_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS dpm_top-cal: 32 passed; not applicable: rebuilt, faults
+
+Every check of the project's own passed on release 1.3's top and on the ECO
+top, with the same clock figures as above. This is release 1.4. Later
+commits add a make target for the ECO's kit-Liberty flat timing and change
+documents only.
 
 Release 1.3's latch-up verdict
 ------------------------------

@@ -468,6 +468,17 @@ Each run that decided something has a record beside this table.
      - as ``eco-3``
      - 0; drc and lvs pass
      - 548,690 um2 of cells
+   * - ``release-13``
+     - ``make signoff SIGNOFF_RUN_ARGS=--release`` from a clean checkout of
+       9e9774b with the lock compared: SIGNOFF PASS for ``dpm_beam``,
+       ``dpm_top`` and ``dpm_top-cal`` under the release bar, every own
+       check and flat timing pass on both tops (release 1.4)
+     - +1.181 / +0.898 / +0.290
+     - 0
+     - +0.063 / +0.082 / +0.036
+     - as ``release-12`` and ``eco-3``
+     - 0 at every level (extra rules off)
+     - the DEF files of ``release-12`` and ``eco-3``
    * - ``eco-4``
      - as ``eco-3``, clock copies at the driver's size, none on a clock
        gate's output, a buffer one level down where a gate's tree is full
@@ -542,4 +553,5 @@ Records
 * ``2026-12-27-release-1.4-eco.rst``: the calibration offsets, their tests,
   the ECO on release 1.3's routed top and its route, the sign-off of the
   ECO top, and release 1.3's latch-up verdict (runs ``eco-held``,
-  ``eco-1`` to ``eco-7``, ``eco-3-record``, ``top-extra-drc-9``).
+  ``eco-1`` to ``eco-7``, ``eco-3-record``, ``release-13``,
+  ``top-extra-drc-9``).
