@@ -564,6 +564,11 @@ eco-checks: eco-source
 eco-check-flat-timing-kit:
 	$(MAKE) --no-print-directory check-flat-timing-kit $(ECO_CHECK_VARS)
 
+# The stricter antenna deck on the ECO top's GDS
+.PHONY: eco-check-antenna-strict
+eco-check-antenna-strict: $(ECO)/final.gds
+	$(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(ECO)/final.gds ANTENNA_WORK=$(ECO)/checks/antenna_strict
+
 # The released testbench, unchanged, on the patched RTL with the offsets at
 # reset
 .PHONY: eco-released-bench
