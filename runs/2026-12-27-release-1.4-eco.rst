@@ -133,8 +133,8 @@ the router could not reach once their wire was taken off are held by name
 The figures above are those of layouts ``eco-1`` and ``eco-2``; the route
 of ``eco-3`` is below.
 
-Sign-off of the latest ECO top
-------------------------------
+Sign-off of the ECO tops
+------------------------
 
 Sign-off of layout ``eco-2``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,8 +338,8 @@ every mode and corner (least input hold +0.060 ns, ``func`` fast, ideal
 edge). ``make eco-check-flat-timing-kit``, flat timing with the kit's
 second Liberty revision, passes in both modes at both corners (worst setup
 +0.158 ns, worst hold +0.012 ns at the fast corner, from the moment unit's
-gate capture to its step-4 register). The stricter antenna deck was not
-run on it. The extra-rule (latch-up) run of the command on its GDS was
+gate capture to its step-4 register). ``make eco-check-antenna-strict``,
+the stricter antenna deck on its GDS, found no marker in 1,838 s. The extra-rule (latch-up) run of the command on its GDS was
 started in a scratch configuration (``extra_rules = true``, ``--only
 drc``) and had not ended when this record was written.
 
