@@ -339,9 +339,11 @@ edge). ``make eco-check-flat-timing-kit``, flat timing with the kit's
 second Liberty revision, passes in both modes at both corners (worst setup
 +0.158 ns, worst hold +0.012 ns at the fast corner, from the moment unit's
 gate capture to its step-4 register). ``make eco-check-antenna-strict``,
-the stricter antenna deck on its GDS, found no marker in 1,838 s. The extra-rule (latch-up) run of the command on its GDS was
-started in a scratch configuration (``extra_rules = true``, ``--only
-drc``) and had not ended when this record was written.
+the stricter antenna deck on its GDS, found no marker in 1,838 s. The command's extra-rule run on its GDS, from a scratch
+copy of ``dpm_top-cal``'s configuration with ``extra_rules = true`` and
+``--only drc`` (run ``eco-extra-drc-1``), passes ``drc`` in 9,877 s; its
+latch-up part (LU.c, LU.c1) ran 9,247 s on one core and found no marker,
+and no other part found one (``runs/excerpts/eco-extra-drc-1.txt``).
 
 Release run
 -----------

@@ -479,6 +479,16 @@ Each run that decided something has a record beside this table.
      - as ``release-12`` and ``eco-3``
      - 0 at every level (extra rules off)
      - the DEF files of ``release-12`` and ``eco-3``
+   * - ``eco-extra-drc-1``
+     - the kit's extra rules on the GDS of ``eco-3`` (release 1.4's ECO
+       top), ``--only drc`` from a scratch configuration
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every part; the latch-up part (LU.c, LU.c1) in 9,247 s,
+       ``drc`` passes in 9,877 s
+     - as ``eco-3``
    * - ``eco-4``
      - as ``eco-3``, clock copies at the driver's size, none on a clock
        gate's output, a buffer one level down where a gate's tree is full
@@ -554,4 +564,4 @@ Records
   the ECO on release 1.3's routed top and its route, the sign-off of the
   ECO top, and release 1.3's latch-up verdict (runs ``eco-held``,
   ``eco-1`` to ``eco-7``, ``eco-3-record``, ``release-13``,
-  ``top-extra-drc-9``).
+  ``eco-extra-drc-1``, ``top-extra-drc-9``).
