@@ -20,25 +20,28 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 103 MHz (9.71 ns). Rising edge only.
+     - Core clock, 40 to 103 MHz (9.71 ns at 103 MHz). Rising edge only.
    * - ``rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released
        synchronously inside.
    * - ``apb_clk``
      - in
-     - APB clock, 50 MHz, asynchronous to ``clk``.
+     - APB clock, 30 to 50 MHz, asynchronous to ``clk``. It may stop while
+       no transfer is in progress and neither reset is low.
    * - ``apb_rst_n``
      - in
      - APB reset, active low, asserted asynchronously, released synchronously
        inside.
 
-Each reset must stay low for at least 4 cycles of ``apb_clk`` (80 ns), with
-both clocks running. That is long enough for either reset to reach the far
-end of the APB handshake through its synchronizer. After ``rst_n`` rises,
-``lane_ready`` stays low for at least 3 ``clk`` cycles, and the first APB
-transfer that succeeds completes no earlier than 3 ``apb_clk`` cycles after
-it. After ``apb_rst_n`` rises, the first APB transfer may start at once.
+Each reset must stay low for at least 4 cycles of ``apb_clk`` (80 ns at
+50 MHz), with both clocks running. That is long enough for either reset to
+reach the far end of the APB handshake through its synchronizer. No word is
+accepted at the first 3 rising edges of ``clk`` after ``rst_n`` rises, and
+the first APB transfer that succeeds completes no earlier than 3 ``apb_clk``
+cycles after it. After ``apb_rst_n`` rises, the first APB transfer may start
+at once, and the APB end serves it from the 4th rising edge of ``apb_clk``
+after the release.
 
 What a reset of one domain alone does:
 
@@ -48,11 +51,12 @@ What a reset of one domain alone does:
   are low while it is low and until the core leaves reset. Any gate or
   moment in flight is lost. While the core is in reset (as seen in the APB
   domain, through a synchronizer), every APB transfer completes in its first
-  access cycle with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect.
-  A transfer that was waiting for the core when the core reset arrived
-  completes with ``apb_pslverr`` high. Its write may or may not have taken
-  effect before the reset cleared the register file; either way the register
-  file holds its reset values afterwards.
+  access cycle, or in the first one that the APB end serves, with
+  ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. A transfer still
+  waiting for the core 3 ``apb_clk`` cycles after ``rst_n`` falls completes
+  with ``apb_pslverr`` high. Its write may or may not have taken effect
+  before the reset cleared the register file; either way the register file
+  holds its reset values afterwards.
 * ``apb_rst_n`` low clears only the APB end. ``apb_pready`` is low while it
   is low. A transfer in progress is abandoned; a write either takes effect
   whole or not at all (order is free). The core keeps running and keeps its
@@ -183,7 +187,8 @@ Moment stream
 
 A word is transferred at a rising edge where ``mom_valid`` and ``mom_ready``
 are both high. While ``mom_valid`` is high and ``mom_ready`` low,
-``mom_data`` holds. ``mom_ready`` may stay low for any time without loss.
+``mom_valid`` and ``mom_data`` hold. ``mom_ready`` may stay low for any time
+without loss.
 
 .. list-table::
    :header-rows: 1
@@ -299,10 +304,10 @@ When a register write takes effect:
   is free).
 * ``NOISE_H``, ``NOISE_V`` and ``SNR_THRESHOLD`` are latched per beam when
   gate 0 of that beam's readout enters the moment unit, and hold for the
-  whole dwell's readout. A write that completes before the dwell's last
-  pulse is accepted on the lane applies to that dwell; a write that completes
-  after gate 0's moment word has left applies to the next one; in between,
-  order is free.
+  whole dwell's readout. A write that completes before the first word of the
+  dwell's last pulse is accepted on the lane applies to that dwell; a write
+  that completes after gate 0's moment word has left applies to the next
+  one; in between, order is free.
 
 A read and a write of the same register from APB are ordered by the bus.
 A ``STATUS`` write of 1 to ``TAG_ERROR[b]`` in the same cycle as a new error
@@ -319,8 +324,9 @@ start.
 
 A partition is idle after reset, after ``ENABLE`` rises and after an error.
 While idle it drops every word except a start word: first-pulse flag set,
-gate 0 and polarization H. A start word starts a dwell. A partition that
-starts in the middle of a first pulse therefore waits for the next dwell.
+gate 0 and polarization H. A start word starts a dwell. The last-pulse flag
+of a start word is ignored. A partition that starts in the middle of a first
+pulse therefore waits for the next dwell.
 
 Inside a dwell, each word must carry the expected gate, polarization,
 first-pulse flag and last-pulse flag. A word that does not is a malformed
@@ -328,6 +334,7 @@ word: it is dropped, ``STATUS.TAG_ERROR[b]`` is set, and the partition goes
 idle. A start word inside a dwell where it is not expected is a malformed
 word too, except that it starts a new dwell at once. The sums of an abandoned
 dwell are never read out; the next dwell's first two pulses overwrite them.
+Gates of a last pulse taken before the malformed word are still delivered.
 
 Beam partition ``dpm_beam``
 ---------------------------

@@ -225,8 +225,9 @@ Top
      - output register and skid buffer for ``mom_valid`` and ``mom_ready``
 
 The pacer admits one word every two cycles, and one every four from the
-first word of a last pulse, so an admitted word never waits in a queue unless
-the readout is stalled by another beam. The partition's input queue of 4
+first word of a last pulse, so an admitted word waits in a queue only while
+the readout is stalled, or behind one word that an earlier stall left there
+on a lane that has stayed saturated since. The partition's input queue of 4
 words covers the round trip of its credits.
 
 Latency
@@ -245,7 +246,9 @@ west pins to the edge after which its moment word is valid at the east pins.
    * - Distributor stage to the partition pins
      - 1
    * - Partition, input register to ``rd_valid``
-     - 7, or 8 when a gate waits for a free SRAM slot
+     - 7, 8 when a gate waits for a free SRAM slot, or 9 when an earlier
+       stall of the readout left a word in the input queue of a lane that
+       has stayed saturated since
    * - ``rd_valid`` register, grant, the two-cycle beat delay, capture of
        beat 1
      - 6
@@ -254,7 +257,7 @@ west pins to the edge after which its moment word is valid at the east pins.
    * - Output register
      - 1
    * - Total
-     - 28 at most
+     - 29 at most
 
 The figure measured by the workload is in the README.
 

@@ -1,7 +1,7 @@
 diff -ruN doc/interface.rst ../tbwork/doc/interface.rst
 --- doc/interface.rst
 +++ doc/interface.rst
-@@ -207,9 +207,14 @@
+@@ -212,9 +212,14 @@
     * - 15:0
       - PhiDP, signed, 360/65536 degrees, -90 to +90 degrees
  
@@ -17,7 +17,7 @@ diff -ruN doc/interface.rst ../tbwork/doc/interface.rst
  
  Each beam's moments leave in gate order, 0 to G-1, one word per gate of the
  dwell. Between beams the order follows the arbiter's round robin and is not
-@@ -279,6 +284,22 @@
+@@ -284,6 +289,22 @@
       - RW
       - 0
       - 31:0 noise power of the V receiver per sample
@@ -40,7 +40,7 @@ diff -ruN doc/interface.rst ../tbwork/doc/interface.rst
  
  A ``BEAM_DWELL`` write with N or G out of range fails with ``apb_pslverr``
  and leaves the register unchanged. Writes to ``ID`` fail. Bits that a field
-@@ -297,12 +318,17 @@
+@@ -302,12 +323,17 @@
    8 ``clk`` cycles before the start word is accepted on the lane applies to
    that dwell; a write closer to it may apply to this dwell or the next (order
    is free).
@@ -48,10 +48,10 @@ diff -ruN doc/interface.rst ../tbwork/doc/interface.rst
 +* ``NOISE_H``, ``NOISE_V``, ``SNR_THRESHOLD``, ``ZDR_OFFSET`` and
 +  ``PHIDP_OFFSET`` are latched per beam when
    gate 0 of that beam's readout enters the moment unit, and hold for the
-   whole dwell's readout. A write that completes before the dwell's last
-   pulse is accepted on the lane applies to that dwell; a write that completes
-   after gate 0's moment word has left applies to the next one; in between,
-   order is free.
+   whole dwell's readout. A write that completes before the first word of the
+   dwell's last pulse is accepted on the lane applies to that dwell; a write
+   that completes after gate 0's moment word has left applies to the next
+   one; in between, order is free.
 +  Each gate of a readout keeps the values latched for its own dwell up to
 +  its moment word, even where the next dwell's gate 0 of the same beam
 +  enters the moment unit while it is still in flight (``mom_ready`` held
